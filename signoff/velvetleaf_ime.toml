@@ -1,0 +1,37 @@
+include = "signoff/velvetleaf_ime.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/velvetleaf_ime.v"
+def = "build/pnr/6_final.def"
+gds = "build/pnr/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/velvetleaf_ime_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/velvetleaf_ime_shift.sdc"]
+
+# kit macros, with models that carry the LEF's pins
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "each reset is asserted from outside and synchronized by two flops of its own domain"
