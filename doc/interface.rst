@@ -1,0 +1,556 @@
+Velvetleaf-IME interface specification
+======================================
+
+Velvetleaf-IME sits between the coherent fabric on its north edge and an
+LPDDR5X controller on its south edge. Read requests pass from north to south,
+and the returned ciphertext beats pass from south to north as plaintext. Keys
+are written over APB on the west edge. The scan ports are on the east edge.
+Edges, stages and latencies are counted as in the Velvetleaf-IME
+specification, section Pipeline. A transfer sampled at edge n at the input
+pins is sampled by the receiver at edge n + L, where L is the latency.
+
+Ports
+-----
+
+All ports on the north and south edges are in the ``clk`` domain and all
+ports on the west edge in the ``apb_clk`` domain. Data outputs are valid only
+with their valid and have no reset. The control outputs are the valids, the
+readies, ``apb_pready`` and ``apb_pslverr``, and none of them is unknown after
+a reset.
+
+North edge (fabric)
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 8 8 59
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``fab_req_valid``
+     - in
+     - 1
+     - request valid
+   * - ``fab_req_ready``
+     - out
+     - 1
+     - request ready, a register
+   * - ``fab_req_addr``
+     - in
+     - 40
+     - physical address
+   * - ``fab_req_tag``
+     - in
+     - 8
+     - tag of the read
+   * - ``fab_req_kid``
+     - in
+     - 6
+     - key slot
+   * - ``fab_rsp_valid``
+     - out
+     - 1
+     - plaintext beat valid, one cycle per beat
+   * - ``fab_rsp_data``
+     - out
+     - 256
+     - plaintext, block ``4*last + l`` in bits ``[64l+63:64l]``, zero with
+       ``fab_rsp_err``
+   * - ``fab_rsp_tag``
+     - out
+     - 8
+     - tag of the beat
+   * - ``fab_rsp_last``
+     - out
+     - 1
+     - second beat of the line
+   * - ``fab_rsp_err``
+     - out
+     - 1
+     - beat not decrypted
+
+South edge (controller)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 8 8 59
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 0.941 ns
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, active low, asynchronous
+   * - ``mc_req_valid``
+     - out
+     - 1
+     - request valid, a register
+   * - ``mc_req_ready``
+     - in
+     - 1
+     - request ready
+   * - ``mc_req_addr``
+     - out
+     - 40
+     - ``fab_req_addr`` unchanged
+   * - ``mc_req_tag``
+     - out
+     - 8
+     - ``fab_req_tag`` unchanged
+   * - ``mc_req_kid``
+     - out
+     - 6
+     - ``fab_req_kid`` unchanged
+   * - ``mc_rsp_valid``
+     - in
+     - 1
+     - return beat valid
+   * - ``mc_rsp_ready``
+     - out
+     - 1
+     - return beat ready
+   * - ``mc_rsp_data``
+     - in
+     - 256
+     - ciphertext, block ``4*last + l`` in bits ``[64l+63:64l]``
+   * - ``mc_rsp_tag``
+     - in
+     - 8
+     - tag of the beat
+   * - ``mc_rsp_last``
+     - in
+     - 1
+     - second beat of the line
+   * - ``mc_rsp_err``
+     - in
+     - 1
+     - the controller's error for this beat
+
+West edge (APB)
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 8 8 59
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``apb_clk``
+     - in
+     - 1
+     - APB clock, 10 ns, asynchronous to ``clk``
+   * - ``apb_rst_n``
+     - in
+     - 1
+     - APB reset, active low, asynchronous
+   * - ``apb_psel``
+     - in
+     - 1
+     - select
+   * - ``apb_penable``
+     - in
+     - 1
+     - access phase
+   * - ``apb_pwrite``
+     - in
+     - 1
+     - write
+   * - ``apb_paddr``
+     - in
+     - 12
+     - byte address
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - read data
+   * - ``apb_pready``
+     - out
+     - 1
+     - access completes
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - access failed
+
+East edge (scan)
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 8 8 59
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``scan_en``
+     - in
+     - 1
+     - shift enable, held at 0 in functional operation
+   * - ``scan_in``
+     - in
+     - 16
+     - chain inputs, chain 0 in the ``apb_clk`` domain
+   * - ``scan_out``
+     - out
+     - 16
+     - chain outputs, tied low in the RTL until stitching
+
+Transfers
+---------
+
+A transfer on a valid and ready pair takes place at an edge where both are
+high. The sender holds its valid and its payload until the transfer, and the
+receiver may change its ready at any time. The block never makes a ready
+depend on the valid of the same channel.
+
+Requests
+~~~~~~~~
+
+The block takes one request per cycle at the north pins while
+``fab_req_ready`` is high. It presents each request at the south pins with the
+address, tag and key slot unchanged, in the order of acceptance. With
+``mc_req_ready`` high, a request sampled at edge n is sampled by the
+controller at edge n + 2. While ``mc_req_ready`` is low, requests wait inside
+the block and ``fab_req_ready`` falls in time to lose none.
+
+``fab_req_ready`` is low in a core reset, for one cycle for each commit or
+invalidate, and while the block holds as many requests as it can take. It is
+high otherwise.
+
+Returns and plaintext
+~~~~~~~~~~~~~~~~~~~~~
+
+The controller presents 256-bit return beats with a tag, ``last`` and an error
+bit. With ``LANES`` = 4, ``mc_rsp_ready`` is high in every cycle outside a
+core reset, and the block takes one beat per cycle. With ``LANES`` = 2 it is
+high in every other cycle. The controller must still wait for
+``mc_rsp_ready``.
+
+Each beat that the block takes at edge n is sampled by the fabric at edge
+n + 10, with the same tag and ``last``. Plaintext beats leave in the order in
+which the return beats were taken. The plaintext channel has no ready, so the
+fabric must sample ``fab_rsp_valid`` in every cycle. It reserves a buffer for
+the line when it issues the tag.
+
+Rules for the fabric and the controller
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - rule
+     - statement
+   * - line
+     - exactly two beats per read, beat 0 (``last`` = 0) and then beat 1
+       (``last`` = 1)
+   * - interleaving
+     - beats of different tags may interleave beat by beat in any tag order
+   * - minimum return delay
+     - the controller samples the first beat of a read at the south pins at
+       least 16 cycles after the edge at which it took the request
+   * - tag reuse
+     - the fabric reissues a tag at the edge at which it samples the last
+       plaintext beat of the tag's line, or later
+   * - outstanding tags
+     - no two reads with one tag are outstanding at once. This follows from
+       the tag reuse rule.
+   * - core reset
+     - see Resets, Rules around a core reset
+
+Error beats
+~~~~~~~~~~~
+
+A beat leaves with ``fab_rsp_err`` = 1 and ``fab_rsp_data`` all zero in each
+of these cases:
+
+- it was sampled with ``mc_rsp_err`` = 1,
+- its tag's valid flag is clear, because no read of the tag has had its mask
+  written since the tag's last beat or the last core reset. This covers an
+  early return, a stray beat of a finished or unknown tag, and every beat
+  after a core reset until its tag is requested again,
+- its read named a slot that was not valid when the request read the key
+  table.
+
+Every other beat is decrypted and leaves with ``fab_rsp_err`` = 0. A beat of a
+read of a valid slot, whose request was sampled at the north pins at edge n,
+is decrypted if it is sampled at the south pins at edge n + 9 or later, and
+leaves with the error if it is sampled at edge n + 8 or earlier. Each beat is judged alone, so an
+early beat 0 does not spoil a beat 1 that arrives in time. Every beat with
+``last`` = 1 ends its tag's line, with or without an error, and a beat of that
+tag after it leaves with the error.
+
+The block cannot tell a stray beat of a tag whose line is still outstanding
+from the line's own beat. Such a beat is decrypted with that line's keys and
+mask.
+
+APB registers
+-------------
+
+Protocol
+~~~~~~~~
+
+The slave follows AMBA APB with ``PREADY`` and ``PSLVERR``. An access has a
+setup phase of one cycle (``apb_psel`` = 1, ``apb_penable`` = 0) and then an
+access phase (``apb_penable`` = 1) that lasts until ``apb_pready`` is high.
+The master holds ``apb_paddr``, ``apb_pwrite`` and ``apb_pwdata`` stable
+through both phases. ``apb_pready`` is low except in the cycle in which an
+access completes. ``apb_pslverr``, and ``apb_prdata`` of a read, are
+meaningful only in that cycle. A failed read returns zero.
+
+Every register is in the core domain. An access to a mapped register crosses
+by a four-phase request and acknowledge handshake, and ``apb_pready`` stays
+low until it completes. With the core out of reset, every access completes
+within 12 ``apb_clk`` cycles after its setup phase. Each access has taken
+effect when it completes without an error, and a later access sees its result.
+An access that fails has no lasting effect.
+
+Register map
+~~~~~~~~~~~~
+
+Registers are 32 bits wide at word-aligned byte offsets. Reserved bits read 0
+and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 10 48
+
+   * - offset
+     - name
+     - access
+     - reset
+     - function
+   * - 0x000 to 0x01C
+     - KEY0 to KEY7
+     - write only, reads 0
+     - 0
+     - staging word i is slot bits ``[32i+31:32i]``
+   * - 0x020
+     - SLOT
+     - read and write
+     - 0
+     - bits [5:0], slot index for COMMIT
+   * - 0x024
+     - COMMIT
+     - write only, reads 0
+     - none
+     - bit 0 = 1 writes the staging to slot SLOT and sets its valid flag.
+       Bit 1 = 1 with bit 0 = 0 clears its valid flag only. A write with
+       both bits 0 has no effect.
+   * - 0x028
+     - STATUS
+     - read only
+     - 0
+     - bit 0 is 1 while a commit or invalidate is scheduled and not yet
+       written
+   * - 0x02C
+     - VALID_LO
+     - read only
+     - 0
+     - slot-valid flags 31 to 0, flag i in bit i
+   * - 0x030
+     - VALID_HI
+     - read only
+     - 0
+     - slot-valid flags 63 to 32, flag 32 + i in bit i
+
+The staging keeps its contents after a commit. The key table's contents are
+never read back over APB. A core reset returns every register to its reset
+value and clears every slot-valid flag, while the key table keeps its words.
+No slot is usable after a core reset until it is committed again, and a
+commit writes all 256 bits of the slot.
+
+KEY7 and KEY6 hold DK.k0, KEY5 and KEY4 DK.k1, KEY3 and KEY2 TK.k0, and KEY1
+and KEY0 TK.k1, the higher-numbered word holding the upper half. For the
+data key of the MANTIS7 test vector, KEY7 is ``0x92f09952``, KEY6
+``0xc625e3e9``, KEY5 ``0xd7a060f7`` and KEY4 ``0x14c0292b``.
+
+A slot is programmed by writing KEY0 to KEY7 in any order, then SLOT, then
+COMMIT with bit 0 set. The COMMIT access completes after the slot has been
+written, so every request accepted after its completion uses the new
+contents. STATUS bit 0 therefore reads 0 after the COMMIT access completes.
+
+Errors
+~~~~~~
+
+An access completes with ``apb_pslverr`` = 1 and has no effect in each of
+these cases:
+
+- its address is not in the map, including one with ``apb_paddr[1:0]`` not
+  zero,
+- it writes STATUS, VALID_LO or VALID_HI,
+- the APB side sees the core in reset. The access then completes in the first
+  cycle of its access phase.
+
+A read of KEY0 to KEY7 or COMMIT returns 0 without an error.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - outcome
+   * - commit or invalidate against a request to the same slot
+     - The commit is decided at edge d, ``fab_req_ready`` is low in the cycle
+       before edge d + 1, and the slot is written at d + 2. A request
+       accepted at edge d or earlier uses the old contents and the old
+       slot-valid flag. One accepted at d + 2 or later uses the new ones. No
+       request sees a mix.
+   * - commit or invalidate against other traffic
+     - a request to another slot is only delayed by the one cycle of low
+       ready. Lines in flight keep the keys and the slot-valid flag that
+       their request read.
+   * - tag-state write against a read of the same tag
+     - A read and a write of one address at one edge return the old word.
+       This happens only for an early beat (sampled at n + 2 against the k0
+       and k1 write, or at n + 8 against the mask write), whose flag is still
+       clear, so the beat leaves with the error. A write to one bank does not
+       affect a read of the same address in the other bank.
+   * - clear and set of one tag's flag at one edge
+     - The clear wins. A last beat sampled at n + 8 therefore leaves the
+       line's flag clear, and the line's later beats leave with the error.
+   * - tag reuse within the rule
+     - The line's last beat cleared the flag nine cycles before the fabric
+       sampled it, and the new request clears it again. The new line is
+       decrypted with its own keys and mask.
+   * - tag reuse against the rule
+     - Undefined for the data. The block cannot tell the two uses apart.
+       Beats of either line can leave with the error, and a beat of the old
+       line that is taken after the new mask is written is decrypted with the
+       new line's keys and leaves without an error.
+   * - two beats of one line in the wrong order
+     - Each beat is decrypted by its own ``last`` while the flag is set. The
+       beat with ``last`` = 1 clears the flag, so a beat 0 after it leaves with
+       the error.
+   * - two APB accesses
+     - APB carries one access at a time, and the crossing completes each
+       before the next one starts.
+   * - APB access against a core reset
+     - See Resets. An access either completes normally, having taken effect,
+       or fails with no lasting effect. It always completes.
+   * - commit against a core reset
+     - The slot is invalid after the reset whether or not the write took
+       place.
+
+Resets
+------
+
+Timing
+~~~~~~
+
+Each reset is synchronized by two flops of its own clock. With the reset input
+changing between edges e and e + 1 of its clock, and no metastability (as in
+simulation), the domain's edges are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - edge
+     - event
+   * - e + 1, e + 2 after assertion
+     - transfers may still be taken, and a core reset then drops them
+   * - e + 3 after assertion
+     - first edge in reset. No transfer is accepted. The valid outputs and
+       every valid and flag are cleared.
+   * - e + 2 after release
+     - last edge in reset
+   * - e + 3 after release
+     - first edge out of reset. ``fab_req_ready`` and ``mc_rsp_ready`` are
+       high and a request or beat presented there is taken.
+
+A reset input that changes close to an edge can move each of these events one
+edge later. A reset held for L cycles keeps its domain in reset for L edges in
+simulation and at least L - 1 in silicon. The valid outputs are cleared at the
+first edge in reset, so a request or beat presented in the cycle before it can
+still be sampled by the receiver at that edge.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+``rst_n`` must be held for at least 48 ``clk`` cycles and ``apb_rst_n`` for at
+least 4 ``apb_clk`` cycles, with both clocks running. The Velvetleaf-IME
+specification, section Clocks, resets and test, derives both lengths. The
+resets may be asserted and released in any order and at any time relative to
+each other.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+A core reset drops every request and beat inside the block.
+``mc_req_valid`` and ``fab_rsp_valid`` fall without a handshake.
+``fab_req_ready`` and ``mc_rsp_ready`` are low at every edge in reset. Every
+tag-valid flag, slot-valid flag and core register is cleared. The fabric
+retires every tag that it has outstanding at the engine, including requests
+that the block took at the two edges before the reset took effect.
+
+After the reset, a request is taken at the first edge out of reset, and a beat
+taken there leaves with the error, as does every beat until its tag is
+requested again and its slot has been committed.
+
+The APB side keeps running. It sees the core's reset through a synchronizer,
+so its view lags by up to four ``apb_clk`` cycles. An access whose setup phase
+ends at least 4 ``apb_clk`` cycles after ``rst_n`` falls, and before
+``rst_n`` rises, fails at once. An access whose setup phase ends at least 4
+``apb_clk`` cycles after ``rst_n`` rises is served through the crossing. An
+access in flight when ``rst_n`` falls, or whose setup phase ends inside either
+window, either completes normally or fails. Either way it completes, and any
+effect that it had before the reset is cleared by the reset.
+
+APB reset alone
+~~~~~~~~~~~~~~~
+
+An APB reset abandons an access in flight, whose effect on the core may or may
+not take place. The core side of the crossing returns to idle once it sees
+the request fall. Core traffic, the registers and the keys are not affected.
+``apb_pready`` is low at every edge in reset.
+
+From the first edge out of reset, an access is served normally. An access that
+the master still presents when the reset ends is served from its access phase,
+so a write in flight across the reset can take effect twice. Every register
+write is idempotent, so this has no further effect.
+
+Both resets
+~~~~~~~~~~~
+
+Each reset acts on its own domain as above, whatever the other does. With
+both asserted, the block accepts no transfer on any port, and an access
+presented after the APB reset ends fails until the APB side sees the core out
+of reset.
+
+Rules around a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While ``rst_n`` is asserted, the controller must discard every read that it
+has taken from this engine and every return beat that it holds for it,
+including a request that it takes at the first edge in reset. When ``rst_n``
+rises, no beat of an earlier read may remain. The fabric retires its
+outstanding tags at the same time and ignores ``fab_rsp_valid`` while
+``rst_n`` is asserted.
+
+The block needs this rule because a tag carries no record of the reset. If a
+controller breaks it and returns an old beat after the reset, the beat leaves
+with the error while its tag's flag is clear. If the fabric has already
+reissued the tag, the new read receives a false error. If the old beat is
+taken after the new read's mask is written, it is decrypted with the new
+line's keys and mask and leaves without an error, and being a last beat it
+clears the flag, so the new line's own beats leave with the error.

@@ -1,0 +1,1034 @@
+Velvetleaf-IME specification
+============================
+
+Velvetleaf-IME decrypts 64-byte read lines between an LPDDR5X controller and
+the coherent fabric. Requests pass from the fabric to the controller unchanged.
+While the DRAM access is outstanding, a mask pipeline encrypts the line address
+under the slot's tweak key and stores the mask and the data key for the
+request's tag. When the two 256-bit beats of the line return, four cipher lanes
+decrypt one beat per cycle and deliver the plaintext to the fabric. The block
+is hardened flat as one ASAP7 macro, ``velvetleaf_ime``, at 1.0625 GHz, and the
+SoC places four instances side by side. Its ports, protocols and registers
+are specified in the Velvetleaf-IME interface specification.
+
+Function
+--------
+
+Cipher
+~~~~~~
+
+The cipher is MANTIS7, the main proposal of MANTIS with seven rounds on each
+side of the keyed reflection and 16 S-box layers in all. It is defined in the
+MANTIS specification of The SKINNY Family of Block Ciphers and its Low-Latency
+Variant MANTIS (CRYPTO 2016), with test vectors in its Appendix B.2. It has a
+64-bit block, a 128-bit key (k0, k1) and a 64-bit tweak. The figures that the
+RTL, the reference model and the testbench use are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - value
+   * - S-box (an involution)
+     - ``c a d 3 e b f 7 8 9 1 5 0 2 4 6``
+   * - PermuteCells P
+     - ``0 11 6 13 10 1 12 7 5 14 3 8 15 4 9 2``
+   * - tweak permutation h
+     - ``6 5 14 15 0 1 2 3 7 12 13 4 8 9 10 11``
+   * - MixColumns
+     - binary matrix with rows 0111, 1011, 1101, 1110 (an involution)
+   * - RC1 to RC8 (MANTIS7 uses RC1 to RC7)
+     - ``13198a2e03707344 a4093822299f31d0 082efa98ec4e6c89
+       452821e638d01377 be5466cf34e90c6c c0ac29b7c97c50dd
+       3f84d5b5b5470917 9216d5d98979fb1b``
+   * - reflection constant alpha
+     - ``243f6a8885a308d3``
+   * - k0'
+     - ``(k0 >>> 1) ^ (k0 >> 63)``
+
+The state is 16 cells of 4 bits. Cell 0 is bits [63:60] of the 64-bit value
+and cell 15 is bits [3:0]. The 4 x 4 matrix is filled row by row, so cell
+``4r + c`` sits in row r and column c. A permutation entry ``P[i]`` names the
+source cell, so cell i of the result takes cell ``P[i]`` of its input. The same
+holds for h on the tweak.
+
+Encryption under (k0, k1) with tweak T starts with ``s = P ^ k0 ^ k1 ^ T``.
+Forward round i (1 to 7) applies SubCells, adds RC_i, updates the tweak by h,
+adds ``k1 ^ tweak``, and applies PermuteCells and MixColumns. The middle
+applies SubCells, MixColumns and SubCells. Inverse round i (7 down to 1)
+applies MixColumns and the inverse of PermuteCells, adds
+``k1 ^ alpha ^ tweak``, updates the tweak by the inverse of h, adds RC_i and
+applies SubCells. The result is ``s ^ k0' ^ k1 ^ alpha ^ T``.
+
+Decryption is the same circuit with the whitening keys k0 and k0' exchanged
+and k1 replaced by ``k1 ^ alpha``. The lanes and the mask pipeline therefore
+share the round modules.
+
+The test vector reads as printed. Each printed 16-digit value is a 64-bit
+number whose first digit is bits [63:60]. The MANTIS7 vector is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - k0
+     - k1
+     - tweak
+     - plaintext
+     - ciphertext
+   * - ``92f09952c625e3e9``
+     - ``d7a060f714c0292b``
+     - ``ba912e6f1055fed2``
+     - ``60e43457311936fd``
+     - ``308e8a07f168f517``
+
+The reference model passes this vector in both directions and also the
+MANTIS5, MANTIS6 and MANTIS8 vectors of the same appendix, which check the
+round structure further.
+
+Mode of operation
+~~~~~~~~~~~~~~~~~
+
+A line is eight 64-bit blocks. Beat 0 (``last`` = 0) carries blocks 0 to 3 and
+beat 1 (``last`` = 1) carries blocks 4 to 7. Lane l takes bits
+``[64l+63:64l]`` of the 256-bit beat, so the block index is
+``j = 4*last + l``. The data bus is little-endian. The byte at line offset
+``8j + i`` is bits ``[8i+7:8i]`` of block j, so the last printed byte of a
+block's value is the byte at the lowest address. The engine itself works on
+64-bit values and never reorders bytes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - value
+     - definition
+   * - line address
+     - ``{24'b0, addr[39:6], 6'b0}``, a 64-bit value. Address bits [5:0]
+       are ignored by the mask and passed to the controller unchanged.
+   * - M
+     - MANTIS7 encryption under the slot's tweak key (TK.k0, TK.k1), tweak 0,
+       of the line address
+   * - tweak of block j
+     - the 64-bit value j (only bits [2:0] can be set)
+   * - Delta_j
+     - ``M * x^j`` in GF(2^64) modulo ``x^64 + x^4 + x^3 + x + 1``
+   * - plaintext block j
+     - ``D_DK(C_j ^ Delta_j, j) ^ Delta_j`` with the slot's data key
+       (DK.k0, DK.k1)
+
+In GF(2^64), bit i of a 64-bit value is the coefficient of x^i and alpha = x.
+Multiplication by x is ``(v << 1) ^ (v[63] ? 64'h1b : 64'h0)``. Delta_0 is M.
+Both beats of a line use the same M, so the block index alone separates the
+eight blocks.
+
+Slot layout
+~~~~~~~~~~~
+
+Each of the 64 slots of the key table holds 256 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [255:192]
+     - DK.k0, data key k0
+   * - [191:128]
+     - DK.k1, data key k1
+   * - [127:64]
+     - TK.k0, tweak key k0
+   * - [63:0]
+     - TK.k1, tweak key k1
+
+Units
+-----
+
+Every module is in a file of its own name under ``rtl/``. The top has the
+parameter ``LANES``, which is 4 in the signed-off build. ``LANES`` = 2 is also
+legal and halves the throughput. Three lanes are not legal because a beat
+holds four blocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - module
+     - function
+   * - ``velvetleaf_ime``
+     - top
+   * - ``ime_req_path``
+     - north input register, two-entry skid buffer and south output register.
+       Hands each accepted request to the key-table read and the mask
+       pipeline.
+   * - ``ime_key_table``
+     - one key-table macro, read at E2 of each accepted request, commit and
+       invalidate scheduling, 64 slot-valid flags
+   * - ``ime_mask_pipe``
+     - unrolled MANTIS7 encryption of the line address, one request per
+       cycle, no stall
+   * - ``ime_tag_state``
+     - six tag-state macros (mask, k0 and k1 for tags 0 to 127 and for tags
+       128 to 255) and 256 tag-valid flags
+   * - ``ime_key_pipe``
+     - k0, k1 and M of each beat, with its tag, last, error and valid,
+       registered once per lane stage band and shared by all lanes
+   * - ``ime_lane``
+     - one block, with Delta_j, pre-whitening, 16 S-box layers and
+       post-whitening
+   * - ``ime_mantis_*``
+     - forward round, inverse round and middle, shared by the lanes and the
+       mask pipeline
+   * - ``ime_apb``
+     - APB slave in ``apb_clk`` and the APB side of the crossing
+   * - ``ime_cfg``
+     - core-side registers, 256-bit key staging, slot index, commit, status
+       and slot-valid readback
+   * - ``ime_sram_tag``, ``ime_sram_key``
+     - wrappers of the two memory macros
+   * - ``ime_clock_gate``
+     - wrapper of ``ICGx1_ASAP7_75t_L`` (ports clk, enable, test_enable,
+       clk_gated)
+   * - ``ime_sync``, ``ime_reset_sync``
+     - two-flop synchronizer and two-flop reset synchronizer, both of plain
+       flops
+
+A signal registered at edge Ee carries the suffix ``_e<e>``.
+
+Pipeline
+--------
+
+Counting convention
+~~~~~~~~~~~~~~~~~~~
+
+Edges are counted from the edge that samples a transfer at the input pins,
+which is E1. A transfer sampled at edge n is at E1 at edge n, at Ek at edge
+``n + k - 1``, and leaves from the output register loaded at its last edge.
+A latency of L cycles means that a transfer sampled at the input pins at edge
+n is sampled by the receiver at the output pins at edge ``n + L``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - latency
+     - allowed
+   * - return beat at the south pins to plaintext at the north pins
+     - 10 cycles
+     - 13
+   * - request at the north pins to the same request at the south pins,
+       with ``mc_req_ready`` high
+     - 2 cycles
+     - 3
+
+Every beat has exactly this latency. A request waits longer only while
+``mc_req_ready`` holds it back.
+
+Return path
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 15 75
+
+   * - stage
+     - edge
+     - work
+   * - E1
+     - n
+     - south input registers (data, tag, last, err, valid)
+   * - E2
+     - n + 1
+     - both tag-state banks sample the read address ``tag[6:0]``. The tag's
+       valid flag is registered. A last beat clears its tag's flag.
+   * - E3
+     - n + 2
+     - read data (mask, k0, k1, 192 bits) registered in the spine after the
+       bank select by ``tag[7]``. No other logic follows the macro output.
+   * - E4
+     - n + 3
+     - each lane computes Delta_j from M and the pre-whitening
+       ``C ^ Delta_j ^ k0' ^ k1 ^ alpha ^ T_j``
+   * - E5 to E10
+     - n + 4 to n + 9
+     - six cipher stages of two or three S-box layers, 16 in all
+   * - E10
+     - n + 9
+     - the last stage adds ``k0 ^ k1 ^ T_j ^ Delta_j``. E10 is the north
+       output register (``fab_rsp_*``).
+   * -
+     - n + 10
+     - the fabric samples the plaintext
+
+The planned cut puts three S-box layers in each of E5 to E8 and two in E9 and
+E10. Placed timing may move a cut between stages without changing the
+latency, and up to three stages may be added within the 13 allowed cycles.
+A beat with an error (see Tag state) travels the same stages and leaves with
+zero data.
+
+Request path
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - edge
+     - work
+   * - n
+     - the north input register samples the request (E1 of the mask pipeline)
+   * - n + 1
+     - the south output register is loaded
+   * - n + 2
+     - the controller samples the request
+
+``fab_req_ready`` is a register and has no combinational path from
+``mc_req_ready``. The two-entry skid buffer absorbs the one-cycle delay of the
+ready, so the path carries one request per cycle. Requests leave in the order
+in which they were accepted, and none is dropped outside a core reset.
+
+Mask pipeline
+~~~~~~~~~~~~~
+
+The mask pipeline runs from the acceptance at the north pins, whether or not
+the controller has taken the request yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 15 75
+
+   * - stage
+     - edge
+     - work
+   * - E1
+     - n
+     - north input register
+   * - E2
+     - n + 1
+     - the key table samples ``kid``. The slot-valid bit is sampled. The tag's
+       valid flag is cleared.
+   * - E3
+     - n + 2
+     - DK and TK registered
+   * - E4
+     - n + 3
+     - DK written to the k0 and k1 macros at the tag. The mask cipher starts.
+   * - E4 to E9
+     - n + 3 to n + 8
+     - six stages of the mask cipher
+   * - E10
+     - n + 9
+     - M written to the mask macro at the tag. The tag's valid flag is set if
+       the slot-valid bit sampled at E2 was set.
+
+A return read at edge ``n + 10`` or later sees the new mask, keys and flag.
+That is a beat sampled at the south pins at edge ``n + 9`` or later. The
+controller takes the request at edge ``n + 2`` at the earliest and returns the
+first beat at least 16 cycles after it, so the first legal beat comes at edge
+``n + 18``, nine cycles after it is needed.
+
+Tag state
+~~~~~~~~~
+
+The tag-valid flag of a tag is cleared at E2 of its request, set at E10 of the
+request if the slot was valid at E2, and cleared at E2 of the line's last
+beat. When a clear and a set of one tag fall on one edge, the clear wins. A
+beat whose flag is clear at its E2 leaves with ``fab_rsp_err`` = 1 and zero
+data. This covers a beat that arrives before its mask is written, a beat of an
+unknown or finished tag, a line of an invalid slot, and every beat after a core
+reset until its tag is requested again. A beat sampled with ``mc_rsp_err`` = 1
+also leaves with ``fab_rsp_err`` = 1 and zero data. Every last beat clears the
+flag, with or without an error.
+
+A commit or invalidate changes only the requests that read the key table after
+it. A line in flight keeps the keys and the slot-valid bit that its request
+read at E2, because the tag state holds its own copy.
+
+Key-table commit
+~~~~~~~~~~~~~~~~
+
+The key table has one port. A request reads it at E2, and a commit or
+invalidate writes it. The write is scheduled two edges ahead so that the two
+never meet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - edge
+     - work
+   * - d
+     - the commit or invalidate is decided. ``fab_req_ready`` is loaded low
+       and STATUS bit 0 is set.
+   * - d + 1
+     - no request is accepted, because its read would fall on d + 2
+   * - d + 2
+     - the slot and its slot-valid flag are written. STATUS bit 0 is cleared.
+
+A request accepted at edge d or earlier reads at d + 1 or earlier and uses the
+old slot contents and the old slot-valid bit. A request accepted at d + 2 or
+later uses the new ones. No request sees a mix of the two. Each commit or
+invalidate costs one request cycle.
+
+Return pacing
+~~~~~~~~~~~~~
+
+With ``LANES`` = 4, ``mc_rsp_ready`` is high in every cycle outside a core
+reset. With ``LANES`` = 2 it is high in every other cycle, and the throughput is
+one beat per two cycles. The
+latency figures and the testbench cover ``LANES`` = 4 only, the signed-off
+build.
+
+Memories
+--------
+
+The block uses two kit macros, each behind its own wrapper.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 16 54
+
+   * - macro
+     - count
+     - size (um)
+     - use
+   * - ``fakeram7_64x256``
+     - 1
+     - 33.25 x 46.80
+     - key table, single port, 64 slots of 256 bits
+   * - ``fakeregfile_128x64``
+     - 6
+     - 8.36 x 33.60
+     - tag state, 1R1W, mask, k0 and k1 for bank 0 (tags 0 to 127) and
+       bank 1 (tags 128 to 255)
+
+The kit's views are an abstract and a typical-only Liberty file. The kit
+ships no usable behavioural model of either macro, so the project has its own
+models with the LEF's pins. They are used in simulation only, and synthesis
+reads the Liberty file.
+
+The model of ``fakeregfile_128x64`` has the ports ``rclk``, ``wclk``,
+``ren_in``, ``wen_in``, ``raddr_in[6:0]``, ``waddr_in[6:0]``,
+``wdata_in[63:0]``, ``wmask_in[63:0]`` and ``rdata_out[63:0]``. On a rising
+``rclk`` with ``ren_in`` set, ``rdata_out`` takes the word at ``raddr_in``.
+With ``ren_in`` low, ``rdata_out`` holds. On a rising ``wclk`` with ``wen_in``
+set, the bits with ``wmask_in`` set take ``wdata_in``. A read and a write of
+one address at one edge return the old word. The wrapper ties ``rclk`` and
+``wclk`` to ``clk`` and ``wmask_in`` high.
+
+The model of ``fakeram7_64x256`` has the ports ``clk``, ``ce_in``, ``we_in``,
+``addr_in[5:0]``, ``wd_in[255:0]`` and ``rd_out[255:0]``. On a rising ``clk``
+with ``ce_in`` set, ``we_in`` set writes ``wd_in`` and ``rd_out`` holds,
+and ``we_in`` clear loads ``rd_out`` with the word at ``addr_in``. Without
+``ce_in``, ``rd_out`` holds.
+
+Both banks of the tag state are read at every beat's E2 and the bank select
+discards one. A write goes only to the bank of its tag. Each macro gets at
+most one write per edge, because one request is accepted per cycle and the
+k0, k1 and mask writes of different requests go to different macros. The
+outcome where a read and a write meet on one address is given in the
+interface specification, section Where requests meet.
+
+Clocks, resets and test
+-----------------------
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period in ``func``
+     - period in ``shift``
+   * - ``clk``
+     - 0.941 ns (1.0625 GHz)
+     - 10 ns
+   * - ``apb_clk``
+     - 10 ns (100 MHz), asynchronous to ``clk``
+     - 10 ns
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is held at 1
+and both clocks shift at 10 ns. The setup uncertainty is 28 ps and the hold
+uncertainty 8 ps in both modes.
+
+The only paths between the clock domains are the APB crossing and the
+synchronized view of the core's reset. The crossing is a four-phase
+request and acknowledge handshake with the address, write data, direction and
+read data held stable while the request or acknowledge is high. The request,
+the acknowledge and the core-reset view each pass a two-flop synchronizer
+(``ime_sync``). The held buses are not synchronized and are bounded instead.
+Every path between the domains must arrive within one ``clk`` period
+(0.941 ns), which is less than the shortest synchronizer delay, and has no
+hold check. The constraints give this bound by ``set_max_delay`` with clock
+latency ignored.
+
+Resets
+~~~~~~
+
+``rst_n`` resets the core domain and ``apb_rst_n`` the APB domain. Both are
+active low and may be asserted and released at any time. Each passes a
+two-flop synchronizer of plain flops in its own domain (``ime_reset_sync``),
+because no ASAP7 scan flop has an asynchronous reset. Every other flop uses
+the synchronized reset synchronously. Datapath registers have no reset. Valid
+bits, flags, state machines and configuration registers do. Both clocks must
+run while either reset is asserted.
+
+A domain is in reset at an edge when its synchronized reset is asserted before
+that edge. With the reset input falling between edges e and e + 1, the
+synchronized reset rises after edge e + 2, so e + 3 is the first edge in
+reset. Each ready output (``fab_req_ready``, ``mc_rsp_ready``,
+``apb_pready``) is its register ANDed with the inverse of the synchronized
+reset, so no transfer is accepted at any edge in reset. The valid outputs
+(``mc_req_valid``, ``fab_rsp_valid``) are registers cleared at the first edge
+in reset. A synchronizer that goes metastable can move either change by one
+edge. The outcome of each reset alone, of both together, and of the first
+access after a reset is given in the interface specification, section Resets.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+   * - ``rst_n``
+     - 48 ``clk`` cycles (45.2 ns)
+   * - ``apb_rst_n``
+     - 4 ``apb_clk`` cycles (40 ns)
+
+A reset held for L cycles keeps its domain in reset for at least L - 1 edges,
+allowing one edge lost to metastability at each end.
+
+The core reset clears every pipeline valid, flag and register in its first
+edge, so the core itself needs only a few cycles. The length is set by the
+crossing. The APB side must see the core enter reset, complete any access that
+is waiting with an error, and drop its request, and the core must see the
+request fall before it leaves reset. Otherwise the core could act on a stale
+request after the reset. The APB side sees the core's reset at most three
+``apb_clk`` edges after it starts (30 ns) and drops its request at the next
+edge (40 ns). The core's request synchronizer follows within three ``clk``
+edges (2.8 ns), which gives 42.8 ns against the 47 cycles (44.2 ns) that a
+48-cycle reset guarantees. The controller also discards its outstanding reads
+for the engine while ``rst_n`` is asserted, and a controller that needs
+longer for that gets a longer reset from the SoC.
+
+The APB reset drops the APB side's request at its first edge in reset. The
+core sees the request fall within three ``clk`` edges and drops its
+acknowledge at the next one, in under 4 ns. A 4-cycle reset gives at least
+three edges in reset, in which the two-flop synchronizers of the acknowledge
+and of the core-reset view refill from their sources. The first access after
+the reset therefore sees the true state of the core and no stale
+acknowledge.
+
+Scan
+~~~~
+
+The design is full scan. The flow swaps scan flops (SDFH, QN output only, so
+a chain inverts between stages) in after the floorplan and stitches the chains
+by location after global placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - length
+   * - 0 (``scan_in[0]`` to ``scan_out[0]``)
+     - ``apb_clk``
+     - every APB-domain flop
+   * - 1 to 15
+     - ``clk``
+     - at most 400 flops each, 6,000 in all
+
+No chain ends on the first stage of a synchronizer. The RTL declares
+``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]``, with ``scan_out`` tied
+low and ``scan_in`` unread until stitching. ``scan_en`` is distributed by a
+buffer tree.
+
+Clock gating
+~~~~~~~~~~~~
+
+Every stage register group (each lane stage, each key-pipe band, each mask
+pipeline stage and the E1 to E3 registers) sits behind an ``ime_clock_gate``.
+Its enable is the valid of the stage it loads and its test enable is
+``scan_en``, so every gate is open during shift. An idle pipeline therefore
+stops its clocks, and a stage register keeps its last value while no valid
+passes.
+
+Floorplan
+---------
+
+Size
+~~~~
+
+The die is a rectangle of aspect 2:1 with the long edges north and south. The
+core is sized from the synthesized and scan-inserted area at 53% starting
+utilization, counting cells and macros. With the plan's estimates the figures
+are these. The trial synthesis fixes them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - value
+   * - standard-cell area (estimate)
+     - 6,500 um2
+   * - macro area (1 x 1,556.1 + 6 x 280.9)
+     - 3,242 um2
+   * - core area at 53%
+     - 18,381 um2
+   * - core (355 rows of 0.27 um, 3,550 sites of 0.054 um, estimate)
+     - 191.70 x 95.85 um, 53.0%
+   * - die (core inset 2.16 um east and west, 1.08 um north and south,
+       estimate)
+     - 196.02 x 98.01 um
+
+The inset keeps both rectangles at 2:1 and leaves room for the pins outside
+the core's straps.
+
+Regions
+~~~~~~~
+
+Data flows from south to north in every lane. The four lanes are columns of
+the full core height, lanes 0 and 1 on the west and lanes 2 and 3 on the
+east. Between them the spine holds the seven macros and the shared logic.
+Each lane has E1 at the south edge, E10 at the north edge and its stages in
+order between them. The column widths follow the cell area by unit from the
+trial synthesis. The plan's estimate is 1,088 um2 of cells per lane, which at
+53% gives a column 21.4 um wide and leaves the spine 106.1 um wide, at 53%
+with the macros.
+
+::
+
+    north:  lane 0 rsp | lane 1 rsp | req in, rsp control | lane 2 rsp | lane 3 rsp
+           +-----------+-----------+-----------------------+-----------+-----------+
+           |           |           |  mask pipe  | key     |           |           |
+    west   |  lane 0   |  lane 1   |  cfg        | table   |  lane 2   |  lane 3   |  east
+    APB    |  E10 top  |           |-------------+---------|           |           |  scan
+    pins   |           |           | k0 | mask | k1 pairs  |           |           |  pins
+           |  E1 low   |           |  tag state, 6 macros  |           |           |
+           +-----------+-----------+-----------------------+-----------+-----------+
+    south:  lane 0 rsp | lane 1 rsp | req out, clk, rst_n   | lane 2 rsp | lane 3 rsp
+
+The spine is laid out as follows, with x from its west edge and y from the
+core's south edge. All figures are estimates that move with the core size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - part
+     - place
+     - contents
+   * - south strip
+     - y 0 to 6
+     - E1 registers of the return control bits, south request registers,
+       clock entry, reset synchronizer
+   * - tag-state row
+     - y 6.0 to 39.6, x 11.95 to 94.11
+     - three facing pairs, k0, mask and k1 from west to east. In each pair
+       the bank 0 macro is on the west in orientation MY (pins on its east
+       edge) and the bank 1 macro on the east in R0 (pins on its west edge).
+       The 8 um channel between them holds that field's bank select, E3
+       register, write data and address registers. The pairs are 4 um apart.
+   * - key table
+     - y 45.05 to 91.85, x 60.85 to 94.10, R0
+     - pins on its west edge, facing the mask pipeline
+   * - mask pipeline and configuration
+     - west of the key table, y 43 to 92
+     - mask pipeline, ``ime_cfg``, commit scheduling
+   * - side strips
+     - x 0 to 11.95 and 94.11 to 106.1, full height
+     - key-pipe band registers at the height of the lane stages that they
+       feed, driving lanes 0 and 1 west and lanes 2 and 3 east
+   * - north strip
+     - y 91.85 to 95.85
+     - north request input registers, north return control registers
+
+Each macro has a 2 um keep-out for cells, and no cell sits in the channels'
+keep-out. The macros obstruct M1 to M4 only, so signals cross them on M5 to
+M7. The key-pipe bands halve the horizontal reach of the key, because each
+band drives its lanes east and west from the spine. If placed timing needs it,
+a band is duplicated per lane pair.
+
+The APB slave sits at the west edge of lane 0's column next to its pins, and
+the crossing's buses run east to ``ime_cfg`` in the spine. The scan ports sit
+on the east edge.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - edge
+     - layer
+     - pins
+   * - north
+     - M5
+     - ``fab_*``, 323 pins
+   * - south
+     - M5
+     - ``mc_*``, ``clk``, ``rst_n``, 326 pins
+   * - west
+     - M4
+     - ``apb_*``, 83 pins
+   * - east
+     - M4
+     - ``scan_*``, 33 pins
+
+The pin order is matched. Every south pin whose name with ``fab_`` in place of
+``mc_`` names a north pin sits at that north pin's x offset. So each
+plaintext bit ``fab_rsp_data[i]`` leaves the north edge above its return bit
+``mc_rsp_data[i]``, and each request bit leaves the south edge below the
+place where it entered the north edge. Bit indices rise from west to east on
+both edges. Lane l's 64 data bits lie in its own column (about 0.33 um apart),
+and the request and return control pins lie in the spine. ``clk`` is at the
+centre of the south edge, with ``rst_n`` and ``mc_rsp_ready`` beside it.
+Signals use M1 to M7 only.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - layer
+     - direction
+     - use
+   * - M1, M2
+     - along the rows
+     - follow-pin rails on every row
+   * - M5
+     - vertical
+     - straps, VDD and VSS each at a 5.4 um pitch (planned). They also join
+       the macros' M4 supply pins.
+   * - M6
+     - horizontal
+     - straps, VDD and VSS each at a 5.4 um pitch (planned)
+   * - M7
+     - vertical
+     - straps of the full core height, VDD and VSS each at a 10.0 um pitch,
+       offset by 5.0 um. They are the block's supply pins.
+   * - M8, M9
+     - horizontal, vertical
+     - the chip's grid. The chip's M8 straps cross the block's M7 straps at a
+       10 um pitch or finer.
+
+The M5 and M6 pitches are set by the first IR run. Sign-off feeds the grid at
+the M7 pins.
+
+Clocking
+--------
+
+``clk`` enters at the centre of the south edge. A trunk runs up the spine with
+a branch at each stage band, which feeds the lane columns east and west and
+the spine logic at that height. The clock gates sit at the branch ends beside
+their register groups, so every register passes one gate level. ``apb_clk``
+enters on the west edge and has a small tree of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - target, at every corner and in both modes
+     - value
+   * - insertion delay, root pin to any register clock pin
+     - at most 350 ps
+   * - skew between register clock pins
+     - at most 80 ps
+   * - port registers (south inputs, north outputs, request path, APB)
+       from the mean arrival
+     - within 40 ps
+   * - macro clock pins, before the registers that drive the macro's inputs
+     - about 40 ps
+
+The insertion and skew limits let the four instances balance with the
+controllers and the fabric. They apply to register clock pins. The macro clock
+pins are early by design and are reported apart. Sign-off holds the port
+registers within 5% of the period (47 ps) of the mean arrival, so the 40 ps
+target leaves 7 ps.
+
+The macro clock pins hang on the register tree about 40 ps before the
+registers that drive their inputs (E1 for the tag-state read address, E3 for
+the k0 and k1 writes, E9 for the mask write, the key table's address and
+staging registers). Every macro input needs 55 ps of hold (50 ps and the
+10% derate) plus 8 ps of uncertainty. With the macro clock 40 ps early, a
+path needs only 23 ps, about the clock-to-output delay of a flop at FF. The
+40 ps is paid from the input paths' setup slack, which is large, and is
+returned to the read paths, whose data arrives 40 ps earlier. Hold at the
+macro inputs is checked at SS and FF after clock tree synthesis.
+
+The project's clock script measures insertion delay, skew, the port registers'
+spread and the macro offset at every corner and mode.
+
+Budgets
+-------
+
+Cells and flops
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - logic cells (estimate)
+     - flops (estimate)
+   * - lanes
+     - 4 x 8,000
+     - 4 x 640
+   * - mask pipeline
+     - 8,500
+     - 1,550
+   * - key pipe
+     - 1,500
+     - 1,220
+   * - tag state
+     - 2,500
+     - 230
+   * - request path, APB and configuration
+     - 2,000
+     - 930
+   * - pin registers
+     - 1,300
+     - counted in their units
+   * - total
+     - 47,800
+     - 6,490
+
+The placed count adds the clock tree, repair and hold buffers, for about
+53,000. Logic and placed counts are reported apart. The customer's estimate is
+49,000 placed cells. ``LANES`` stays 4 for the throughput goal, and a size
+that differs from the estimate is answered by correcting the estimate, never
+by padding or cutting logic.
+
+The flop estimate comes from the pipeline. Each lane holds ten 64-bit stage
+registers (E1 to E10), the key pipe carries k0, k1 and M through six bands,
+and the configuration holds 256 staging bits, 256 tag-valid flags and 64
+slot-valid flags. About 6,400 of the flops are in the core domain, more than
+the 6,000 that fifteen chains of 400 take. The trial synthesis's count decides
+whether the chain length or the pipeline changes (see Risks).
+
+Stage
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item at SS, 0.63 V, 100 C
+     - ps
+   * - period
+     - 941
+   * - setup uncertainty
+     - -28
+   * - flop clock-to-output (SDFHx1 LVT, moderate load, from the Liberty)
+     - -70
+   * - flop setup
+     - -25
+   * - 5% late derate on about 800 ps of logic and wire
+     - -40
+   * - local skew between launch and capture in one band (planned)
+     - -20
+   * - left for logic and wire
+     - about 760
+
+A MANTIS round is about seven gate levels (S-box, key and constant addition,
+two levels of MixColumns). At an estimated 30 to 35 ps per level at SS, three
+rounds take about 700 ps, which fits one stage. The trial synthesis of one
+lane checks this figure before the cut is fixed.
+
+Ports
+~~~~~
+
+Port delays count from the mean clock arrival at the registers. The internal
+budget is what is left for the path between the pin and its register, with the
+port register up to 40 ps on the wrong side of the mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - external delay
+     - internal budget at SS
+   * - north inputs (``fab_req_*``)
+     - 425 ps
+     - about 400 ps
+   * - north outputs (``fab_req_ready``, ``fab_rsp_*``)
+     - 425 ps
+     - about 360 ps
+   * - south inputs (``mc_*``)
+     - 330 ps
+     - about 490 ps
+   * - south outputs (``mc_*``)
+     - 330 ps
+     - about 450 ps
+   * - APB (``apb_*``), 10 ns clock
+     - 5 ns
+     - about 4.8 ns
+
+The budgets follow from the period less the uncertainty, the external delay,
+40 ps of port-register offset, the flop's setup or clock-to-output time and
+5% derate. The minimum input and output delay is 0 ps. At FF a port path must
+therefore be at least 48 ps long (8 ps of uncertainty and 40 ps of offset),
+which the flop and the pin buffer cover on most ports and a hold buffer covers
+on the rest.
+
+Memory paths
+~~~~~~~~~~~~
+
+The macros have only a typical Liberty view. Clock to data is 218 ps and setup
+and hold are 50 ps. The 10% derate for a typical-only view makes them 240 ps
+and 55 ps at every corner. Each read is registered after at most a bank
+select. Every figure that rests on these views is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - path at SS, macro clock 40 ps early
+     - slack (estimate)
+   * - tag-state read to E3, with the bank select and about 60 ps of wire
+     - about 590 ps
+   * - register to macro input, setup, with up to 150 ps of wire
+     - about 560 ps
+   * - register to macro input, hold at FF, flop only
+     - a few ps
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Static IR drop is at most 2.5% of the supply on each rail at the workload's
+power, 17.5 mV at the typical corner's 0.70 V. It is measured from the M7
+supply pins. The macros count 2 mW for each ``fakeregfile_128x64`` and 3 mW
+for the key table, 15 mW in all. No estimate of the cell power is made before
+the first routed run.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+Cells are ASAP7 7.5-track. LVT cells come first, and every flop, clock gate
+and clock buffer is LVT. SLVT cells may make up at most 28% of the placed
+instances, and RVT cells are allowed. ``DFFHQx4`` (which has no scan twin)
+and asynchronous flops are not used.
+
+Margins
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - item
+     - plan
+     - limit
+     - margin
+   * - return latency
+     - 10 cycles
+     - 13
+     - 3 stages
+   * - request pass-through
+     - 2 cycles
+     - 3
+     - 1 cycle
+   * - throughput at 0.941 ns, one beat per cycle
+     - 34.006 GB/s
+     - 34.0
+     - 0.019%, one idle cycle in about 5,300 beats
+   * - first beat after the controller takes the request
+     - needed 7 cycles
+     - at least 16
+     - 9 cycles
+   * - tag reuse after the fabric samples the last beat
+     - flag cleared 9 cycles earlier
+     - at that edge
+     - 9 cycles
+   * - port registers from the mean arrival
+     - 40 ps
+     - 47 ps
+     - 7 ps
+   * - logic per cipher stage at SS
+     - about 700 ps
+     - about 760 ps
+     - about 60 ps (estimate)
+   * - hold at macro inputs at FF
+     - 23 ps needed
+     - flop delay about 27 ps
+     - a few ps
+
+The throughput margin is so small that the workload run must present a beat in
+every cycle of its measuring window.
+
+Verification
+------------
+
+The reference model gives the plaintext of every line from the slot, the
+address and the ciphertext. The self-checking testbench drives the block as
+the fabric, the controller and the APB master, and has these runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - run
+     - content
+   * - vectors
+     - the MANTIS7 vector through a lane and the mask pipeline, and lines of
+       the model's cases
+   * - random traffic
+     - random requests and returns with interleaved tags, backpressure on
+       ``mc_req_ready``, and commits in mid-stream to the requests' slot and
+       to others
+   * - workload
+     - sustained reads at one beat per cycle, measuring throughput and
+       latency and giving the activity for power
+   * - errors
+     - early return, stray beat, reissued tag, unprogrammed slot,
+       ``mc_rsp_err``
+   * - resets
+     - each reset alone and both together at the minimum length from a random
+       start, valids held high, the first access after each reset, the APB
+       crossing hit in every cycle
+   * - reset with returns pending
+     - a core reset with beats held by the controller, and the tags reused at
+       once after it
+
+The workload run prints three figures. ``throughput_gbps`` is 32 bytes times
+the beats per cycle, over a steady window with no fill or drain, divided by
+the period given to the testbench. ``return_latency_cycles`` is the largest
+return latency of any beat and ``request_latency_cycles`` the largest request
+latency with ``mc_req_ready`` high, both counted as in Counting convention.
+
+Risks
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - risk
+     - handling
+   * - lane stage timing at SS
+     - trial synthesis of one lane first. The stage cuts follow placed timing,
+       with three spare cycles of latency.
+   * - key broadcast across lanes
+     - one key register per stage band in the spine, duplicated per lane pair
+       only if placed timing needs it
+   * - insertion delay with seven macros
+     - root at the south centre, trunk up the spine, macro clock pins on the
+       register tree
+   * - typical-only SRAM views
+     - 10% derate. Figures that rest on them are estimates.
+   * - hold at macro and port inputs
+     - macro clocks 40 ps early, hold buffers counted in the placed total
+   * - scan chain length
+     - the flop estimate exceeds fifteen chains of 400. The count from the
+       trial synthesis decides between longer chains and fewer flops.
+   * - cell count away from 49,000
+     - the estimate is corrected from the trial synthesis, never padded or
+       cut
