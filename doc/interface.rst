@@ -394,11 +394,11 @@ these cases:
 
 - its address is not in the map, including one with ``apb_paddr[1:0]`` not
   zero,
-- it writes STATUS, VALID_LO or VALID_HI,
 - the APB side sees the core in reset. The access then completes in the first
   cycle of its access phase.
 
-A read of KEY0 to KEY7 or COMMIT returns 0 without an error.
+A read of KEY0 to KEY7 or COMMIT returns 0 without an error. A write to
+STATUS, VALID_LO or VALID_HI is ignored and completes without an error.
 
 Where requests meet
 -------------------
@@ -519,15 +519,17 @@ effect that it had before the reset is cleared by the reset.
 APB reset alone
 ~~~~~~~~~~~~~~~
 
-An APB reset abandons an access in flight, whose effect on the core may or may
-not take place. The core side of the crossing returns to idle once it sees
-the request fall. Core traffic, the registers and the keys are not affected.
-``apb_pready`` is low at every edge in reset.
+``apb_rst_n`` is the reset of the APB bus, so the master abandons its access
+together with the block. An access in flight is not completed, and its effect
+on the core may or may not take place. The core side of the crossing returns
+to idle once it sees the request fall. Core traffic, the registers and the
+keys are not affected. ``apb_pready`` is low at every edge in reset.
 
-From the first edge out of reset, an access is served normally. An access that
-the master still presents when the reset ends is served from its access phase,
-so a write in flight across the reset can take effect twice. Every register
-write is idempotent, so this has no further effect.
+After the reset, the next access begins with its setup phase, as APB
+requires. An access whose setup phase ends at the first edge out of reset or
+later is served normally. A write that was abandoned and is then issued again
+takes effect once more, which changes nothing, since every register write
+sets the same value each time.
 
 Both resets
 ~~~~~~~~~~~

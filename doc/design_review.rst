@@ -1,0 +1,131 @@
+Velvetleaf-IME design review
+============================
+
+The plan was reviewed against the requirements and the locked limits before
+design work. Each row is a fault shown by a concrete case, with the change
+that the plan took and the testbench run or sign-off check that covers it.
+R10 and R11 came from a second pass over the corrected plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 31 25
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - The ready registers fell one edge after the synchronized reset, so the
+       fabric and the controller each handed over a transfer that the reset
+       then discarded. A tag never got its return and the testbench hung.
+     - serious
+     - Each ready output is its register ANDed with the inverse of the
+       synchronized reset, so no port accepts a transfer at an edge in
+       reset. The specification defines "in reset" and states what a core
+       reset drops and that the fabric retires its outstanding tags.
+     - resets run, with ``fab_req_valid`` and ``mc_rsp_valid`` held high
+       across each reset alone and both together, at the minimum length from
+       a random start, and an access in the first cycle after each reset
+   * - R2
+     - The tag-valid flag was set once and never cleared. A reissued tag's
+       early return was decrypted with the new key and the old mask and left
+       without an error. A stray beat of a finished tag and a request to an
+       unprogrammed slot failed the same way.
+     - serious
+     - The flag is cleared at the request's key-table read, set when the mask
+       is written if the slot was valid at the read, and cleared by the
+       line's last beat. A clear and a set on one edge resolve to clear.
+     - errors run (reissued tag with an early return, stray beat of a
+       finished tag, unprogrammed slot), resets run (first request after a
+       core reset with no commit)
+   * - R3
+     - With two lanes the block gives 17.0 GB/s against the locked 34.0. With
+       four the peak is 34.006 GB/s, so one idle cycle in about 5,300 beats,
+       or a testbench clock of 942 ps, misses the goal.
+     - serious
+     - The signed-off build has four lanes, and a different size is answered
+       by correcting the estimate. Throughput is measured over a steady
+       window with no fill or drain, from the period given to the testbench.
+     - workload run, ``throughput_gbps`` held by the locked goal
+   * - R4
+     - A request taken at edge n reads the single-port key table at n + 1. A
+       commit that blocked only the acceptance at n + 1 still met that read,
+       so either the request's keys or the commit were lost.
+     - serious
+     - The commit is scheduled two edges ahead and ``fab_req_ready`` is low
+       for the one acceptance whose read would fall on the write edge. The
+       interface specification gives the outcome of a commit against a
+       request to the same slot.
+     - random traffic run, with commits in a full-rate request stream to the
+       requests' own slot and to others, checking every request's keys and
+       every commit
+   * - R5
+     - A tree meeting 80 ps of skew with the south input rows at 260 ps and
+       the north corners at 340 ps put port registers 40 ps from the mean,
+       7 ps inside sign-off's 47 ps bar.
+     - serious
+     - Port registers are held within 40 ps of the mean arrival and are
+       balanced on one trunk level.
+     - sign-off clocks check, the project's clock script at every corner
+   * - R6
+     - Every macro input needs 55 ps of hold. At about five delay cells per
+       input, 744 inputs took about 3,700 cells against 2,000 buffers
+       budgeted for everything.
+     - minor
+     - The macro clock pins are moved on the register tree instead of
+       padding the inputs (R11 corrects the direction). Logic and placed cell
+       counts are reported apart.
+     - hold at FF after clock tree synthesis, with the hold-buffer count in
+       the run record
+   * - R7
+     - The plan put the bank select, Delta_j, the whitening and the broadcast
+       to four lanes behind the 240 ps tag-state read, against its own rule.
+     - minor
+     - The read is registered at E3 in the spine after the bank select only.
+       Whitening moves to E4 and the latency becomes 10 of 13 cycles.
+     - workload run, ``return_latency_cycles`` held by the locked goal, and
+       the testbench's check of every beat's latency
+   * - R8
+     - The kit's ``fakeregfile_128x64`` model has single-port pins unlike its
+       LEF, and ``fakeram7_64x256`` has no model, so the macro and
+       gate-level checks fail.
+     - minor
+     - Behavioural models of both macros with the LEF's pins, separate read
+       and write clocks, and a stated read-during-write.
+     - sign-off macros and gatesim checks
+   * - R9
+     - The lock had no top supply layer, so a block with its own M8 straps
+       would pass. It also sets the cell limit at 98,000, twice the estimate,
+       and has no goal on insertion delay or skew.
+     - minor
+     - The top supply layer is set to M7. The cell limit stays, because
+       synthesis settings alone move the count by half, and the size is
+       tracked against 49,000 in the plan. Insertion delay and skew stay with
+       the project's script, because sign-off counts only one level's
+       registers.
+     - sign-off routing check, the project's clock script
+   * - R10
+     - The controller holds tag 5's first beat while ``rst_n`` alone is
+       pulsed. The fabric retires tag 5 and reissues it after the reset. The
+       old beats then enter and end the new read with a false error, or, if
+       they come after the new mask is written, are decrypted with the new
+       address's mask and leave as good data.
+     - serious
+     - The block cannot tell old beats from new ones, so the interface
+       specification requires the controller to discard its outstanding reads
+       for the engine and the return beats it holds while ``rst_n`` is
+       asserted, and states what the block does if the rule is broken.
+     - reset with returns pending run, with tags reused at once after the
+       reset
+   * - R11
+     - With the macro clocks 40 ps late, a register-to-macro path needs
+       103 ps of delay for hold (55 ps, 8 ps of uncertainty and the 40 ps),
+       so about 730 address and data inputs need delay chains. The late clock
+       also takes 40 ps from the read paths.
+     - minor
+     - The macro clock pins arrive about 40 ps before the registers that
+       drive their inputs, which needs only 23 ps, about a flop's own delay
+       at FF. The cost is taken from the input paths' setup slack.
+     - setup and hold at the macro inputs at SS and FF after clock tree
+       synthesis, the project's clock script for the offset
