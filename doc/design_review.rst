@@ -69,7 +69,7 @@ R10 and R11 came from a second pass over the corrected plan.
        balanced on one trunk level.
      - sign-off clocks check, the project's clock script at every corner
    * - R6
-     - Every macro input needs 55 ps of hold. At about five delay cells per
+     - Each macro input needs 55 ps of hold. At about five delay cells per
        input, 744 inputs took about 3,700 cells against 2,000 buffers
        budgeted for everything.
      - minor
@@ -80,7 +80,7 @@ R10 and R11 came from a second pass over the corrected plan.
        the run record
    * - R7
      - The plan put the bank select, Delta_j, the whitening and the broadcast
-       to four lanes behind the 240 ps tag-state read, against its own rule.
+       to four lanes behind the 240 ps tag-state read, against the plan's rule.
      - minor
      - The read is registered at E3 in the spine after the bank select only.
        Whitening moves to E4 and the latency becomes 10 of 13 cycles.
@@ -95,8 +95,8 @@ R10 and R11 came from a second pass over the corrected plan.
        and write clocks, and a stated read-during-write.
      - sign-off macros and gatesim checks
    * - R9
-     - The lock had no top supply layer, so a block with its own M8 straps
-       would pass. It also sets the cell limit at 98,000, twice the estimate,
+     - The lock had no top supply layer, so a block with M8 straps of
+       its own would pass. It also sets the cell limit at 98,000, twice the estimate,
        and has no goal on insertion delay or skew.
      - minor
      - The top supply layer is set to M7. The cell limit stays, because
@@ -125,7 +125,7 @@ R10 and R11 came from a second pass over the corrected plan.
        also takes 40 ps from the read paths.
      - minor
      - The macro clock pins arrive about 40 ps before the registers that
-       drive their inputs, which needs only 23 ps, about a flop's own delay
-       at FF. The cost is taken from the input paths' setup slack.
+       drive their inputs, which needs only 23 ps, about the clock-to-output
+       delay of a flop at FF. The cost is taken from the input paths' setup slack.
      - setup and hold at the macro inputs at SS and FF after clock tree
        synthesis, the project's clock script for the offset

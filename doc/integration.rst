@@ -72,7 +72,7 @@ north stays north.
 The pin order is matched. Each plaintext bit leaves the north edge at the x
 offset where its return bit enters the south edge, and each request bit leaves
 the south edge at the x offset where it entered the north edge. More
-generally, every south pin named ``mc_X`` sits below the north pin named
+generally, each south pin named ``mc_X`` sits below the north pin named
 ``fab_X``. Bit indices rise from west to east (from east to west in MY). The
 chip can therefore route the return and request buses straight across the
 channels to the controller and the fabric. ``clk`` is at the centre of the
@@ -89,13 +89,13 @@ Power
 The block's supply pins are its M7 straps, which run the full height of the
 core. VDD and VSS straps each repeat every 10.0 um, offset by 5.0 um from each
 other. The chip's M8 straps must cross them at a pitch of 10 um or finer, with
-a via at every crossing, and M9 sits above. M8 and M9 carry no signal of the
+a via at each crossing, and M9 sits above. M8 and M9 carry no signal of the
 block.
 
-Below M7 the block has its own grid: M5 and M6 straps and M1 and M2 rails. Its
+Below M7 the block's grid has M5 and M6 straps and M1 and M2 rails. Its
 static IR drop is at most 2.5% of the supply on each rail at the workload's
 power, measured from the M7 pins. The drop in the chip's grid down to those
-pins comes on top of it and is part of the chip's own budget. The block's
+pins comes on top of it and is part of the chip's budget. The block's
 power is given by its sign-off run, with 2 mW counted for each
 ``fakeregfile_128x64`` and 3 mW for the key table.
 
@@ -169,8 +169,8 @@ The controller must keep these rules for each instance:
 - it samples the first beat of a read at least 16 cycles after it took the
   request,
 - it waits for ``mc_rsp_ready``,
-- while ``rst_n`` is asserted, it discards every read that it has taken from
-  this engine and every return beat that it holds for it, so that no beat of
+- while ``rst_n`` is asserted, it discards all reads that it has taken from
+  this engine and all return beats that it holds for it, so that no beat of
   an earlier read remains when ``rst_n`` rises.
 
 The last rule is needed because a tag carries no record of the reset, so the
@@ -187,7 +187,7 @@ The fabric must keep these rules:
   ready, and reserves a buffer for the line when it issues the tag,
 - it reissues a tag only from the edge at which it samples the tag's last
   plaintext beat,
-- it retires every tag that it has outstanding at the instance when
+- it retires all tags that it has outstanding at the instance when
   ``rst_n`` is asserted, and ignores ``fab_rsp_valid`` while ``rst_n`` is
   asserted.
 

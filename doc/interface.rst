@@ -216,8 +216,8 @@ Transfers
 
 A transfer on a valid and ready pair takes place at an edge where both are
 high. The sender holds its valid and its payload until the transfer, and the
-receiver may change its ready at any time. The block never makes a ready
-depend on the valid of the same channel.
+receiver may change its ready at any time. No ready of the block
+depends on the valid of the same channel.
 
 Requests
 ~~~~~~~~
@@ -281,23 +281,25 @@ A beat leaves with ``fab_rsp_err`` = 1 and ``fab_rsp_data`` all zero in each
 of these cases:
 
 - it was sampled with ``mc_rsp_err`` = 1,
-- its tag's valid flag is clear, because no read of the tag has had its mask
-  written since the tag's last beat or the last core reset. This covers an
-  early return, a stray beat of a finished or unknown tag, and every beat
-  after a core reset until its tag is requested again,
+- its tag's valid flag is clear,
 - its read named a slot that was not valid when the request read the key
   table.
 
-Every other beat is decrypted and leaves with ``fab_rsp_err`` = 0. A beat of a
-read of a valid slot, whose request was sampled at the north pins at edge n,
-is decrypted if it is sampled at the south pins at edge n + 9 or later, and
-leaves with the error if it is sampled at edge n + 8 or earlier. Each beat is judged alone, so an
-early beat 0 does not spoil a beat 1 that arrives in time. Every beat with
-``last`` = 1 ends its tag's line, with or without an error, and a beat of that
-tag after it leaves with the error.
+The flag of a tag is clear unless a read of the tag has had its mask written
+since the tag's last beat and since the last core reset. An early return, a
+stray beat of a finished or unknown tag, and any beat after a core reset
+until its tag is requested again therefore leave with the error. All other
+beats are decrypted and leave with ``fab_rsp_err`` = 0.
+
+A beat of a read of a valid slot, whose request was sampled at the north pins
+at edge n, is decrypted if it is sampled at the south pins at edge n + 9 or
+later. It leaves with the error if it is sampled at edge n + 8 or earlier.
+Each beat is judged alone, so an early beat 0 does not spoil a beat 1 that
+arrives in time. A beat with ``last`` = 1 ends its tag's line, with or
+without an error, and a beat of that tag after it leaves with the error.
 
 The block cannot tell a stray beat of a tag whose line is still outstanding
-from the line's own beat. Such a beat is decrypted with that line's keys and
+from the line's real beat. Such a beat is decrypted with that line's keys and
 mask.
 
 APB registers
@@ -314,9 +316,9 @@ through both phases. ``apb_pready`` is low except in the cycle in which an
 access completes. ``apb_pslverr``, and ``apb_prdata`` of a read, are
 meaningful only in that cycle. A failed read returns zero.
 
-Every register is in the core domain. An access to a mapped register crosses
-by a four-phase request and acknowledge handshake, and ``apb_pready`` stays
-low until it completes. With the core out of reset, every access completes
+All registers are in the core domain. Each access crosses by a four-phase
+request and acknowledge handshake, and ``apb_pready`` stays
+low until it completes. With the core out of reset, each access completes
 within 12 ``apb_clk`` cycles after its setup phase. Each access has taken
 effect when it completes without an error, and a later access sees its result.
 An access that fails has no lasting effect.
@@ -371,8 +373,8 @@ and ignore writes.
      - slot-valid flags 63 to 32, flag 32 + i in bit i
 
 The staging keeps its contents after a commit. The key table's contents are
-never read back over APB. A core reset returns every register to its reset
-value and clears every slot-valid flag, while the key table keeps its words.
+never read back over APB. A core reset returns all registers to their reset
+values and clears all slot-valid flags, while the key table keeps its words.
 No slot is usable after a core reset until it is committed again, and a
 commit writes all 256 bits of the slot.
 
@@ -383,7 +385,7 @@ data key of the MANTIS7 test vector, KEY7 is ``0x92f09952``, KEY6
 
 A slot is programmed by writing KEY0 to KEY7 in any order, then SLOT, then
 COMMIT with bit 0 set. The COMMIT access completes after the slot has been
-written, so every request accepted after its completion uses the new
+written, so any request accepted after its completion uses the new
 contents. STATUS bit 0 therefore reads 0 after the COMMIT access completes.
 
 Errors
@@ -403,6 +405,9 @@ STATUS, VALID_LO or VALID_HI is ignored and completes without an error.
 Where requests meet
 -------------------
 
+In this table n is the edge at which a read's request was sampled at the
+north pins.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 70
@@ -416,7 +421,7 @@ Where requests meet
        slot-valid flag. One accepted at d + 2 or later uses the new ones. No
        request sees a mix.
    * - commit or invalidate against other traffic
-     - a request to another slot is only delayed by the one cycle of low
+     - A request to another slot is only delayed by the one cycle of low
        ready. Lines in flight keep the keys and the slot-valid flag that
        their request read.
    * - tag-state write against a read of the same tag
@@ -431,14 +436,14 @@ Where requests meet
    * - tag reuse within the rule
      - The line's last beat cleared the flag nine cycles before the fabric
        sampled it, and the new request clears it again. The new line is
-       decrypted with its own keys and mask.
+       decrypted with its keys and mask.
    * - tag reuse against the rule
      - Undefined for the data. The block cannot tell the two uses apart.
        Beats of either line can leave with the error, and a beat of the old
        line that is taken after the new mask is written is decrypted with the
        new line's keys and leaves without an error.
    * - two beats of one line in the wrong order
-     - Each beat is decrypted by its own ``last`` while the flag is set. The
+     - Each beat is decrypted by its ``last`` bit while the flag is set. The
        beat with ``last`` = 1 clears the flag, so a beat 0 after it leaves with
        the error.
    * - two APB accesses
@@ -457,7 +462,7 @@ Resets
 Timing
 ~~~~~~
 
-Each reset is synchronized by two flops of its own clock. With the reset input
+Each reset is synchronized by two flops of its clock. With the reset input
 changing between edges e and e + 1 of its clock, and no metastability (as in
 simulation), the domain's edges are these:
 
@@ -471,7 +476,7 @@ simulation), the domain's edges are these:
      - transfers may still be taken, and a core reset then drops them
    * - e + 3 after assertion
      - first edge in reset. No transfer is accepted. The valid outputs and
-       every valid and flag are cleared.
+       all valids and flags are cleared.
    * - e + 2 after release
      - last edge in reset
    * - e + 3 after release
@@ -498,13 +503,13 @@ Core reset alone
 
 A core reset drops every request and beat inside the block.
 ``mc_req_valid`` and ``fab_rsp_valid`` fall without a handshake.
-``fab_req_ready`` and ``mc_rsp_ready`` are low at every edge in reset. Every
-tag-valid flag, slot-valid flag and core register is cleared. The fabric
-retires every tag that it has outstanding at the engine, including requests
+``fab_req_ready`` and ``mc_rsp_ready`` are low at every edge in reset. All
+tag-valid flags, slot-valid flags and core registers are cleared. The fabric
+retires all tags that it has outstanding at the engine, including requests
 that the block took at the two edges before the reset took effect.
 
 After the reset, a request is taken at the first edge out of reset, and a beat
-taken there leaves with the error, as does every beat until its tag is
+taken there leaves with the error, as does any beat until its tag is
 requested again and its slot has been committed.
 
 The APB side keeps running. It sees the core's reset through a synchronizer,
@@ -526,15 +531,15 @@ to idle once it sees the request fall. Core traffic, the registers and the
 keys are not affected. ``apb_pready`` is low at every edge in reset.
 
 After the reset, the next access begins with its setup phase, as APB
-requires. An access whose setup phase ends at the first edge out of reset or
-later is served normally. A write that was abandoned and is then issued again
-takes effect once more, which changes nothing, since every register write
-sets the same value each time.
+requires. With the core out of reset, an access whose setup phase ends at the
+first edge out of reset or later is served normally. A write that was abandoned and is then issued again
+takes effect once more, which changes nothing, since a repeated register
+write sets the same value.
 
 Both resets
 ~~~~~~~~~~~
 
-Each reset acts on its own domain as above, whatever the other does. With
+Each reset acts on its domain as above, whatever the other does. With
 both asserted, the block accepts no transfer on any port, and an access
 presented after the APB reset ends fails until the APB side sees the core out
 of reset.
@@ -542,8 +547,8 @@ of reset.
 Rules around a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-While ``rst_n`` is asserted, the controller must discard every read that it
-has taken from this engine and every return beat that it holds for it,
+While ``rst_n`` is asserted, the controller must discard all reads that it
+has taken from this engine and all return beats that it holds for it,
 including a request that it takes at the first edge in reset. When ``rst_n``
 rises, no beat of an earlier read may remain. The fabric retires its
 outstanding tags at the same time and ignores ``fab_rsp_valid`` while
@@ -555,4 +560,4 @@ with the error while its tag's flag is clear. If the fabric has already
 reissued the tag, the new read receives a false error. If the old beat is
 taken after the new read's mask is written, it is decrypted with the new
 line's keys and mask and leaves without an error, and being a last beat it
-clears the flag, so the new line's own beats leave with the error.
+clears the flag, so the new line's beats leave with the error.

@@ -95,7 +95,7 @@ beat 1 (``last`` = 1) carries blocks 4 to 7. Lane l takes bits
 ``j = 4*last + l``. The data bus is little-endian. The byte at line offset
 ``8j + i`` is bits ``[8i+7:8i]`` of block j, so the last printed byte of a
 block's value is the byte at the lowest address. The engine itself works on
-64-bit values and never reorders bytes.
+64-bit values and does not reorder bytes.
 
 .. list-table::
    :header-rows: 1
@@ -144,7 +144,7 @@ Each of the 64 slots of the key table holds 256 bits.
 Units
 -----
 
-Every module is in a file of its own name under ``rtl/``. The top has the
+Each module is in a file of the same name under ``rtl/``. The top has the
 parameter ``LANES``, which is 4 in the signed-off build. ``LANES`` = 2 is also
 legal and halves the throughput. Three lanes are not legal because a beat
 holds four blocks.
@@ -335,21 +335,21 @@ request if the slot was valid at E2, and cleared at E2 of the line's last
 beat. When a clear and a set of one tag fall on one edge, the clear wins. A
 beat whose flag is clear at its E2 leaves with ``fab_rsp_err`` = 1 and zero
 data. This covers a beat that arrives before its mask is written, a beat of an
-unknown or finished tag, a line of an invalid slot, and every beat after a core
+unknown or finished tag, a line of an invalid slot, and any beat after a core
 reset until its tag is requested again. A beat sampled with ``mc_rsp_err`` = 1
-also leaves with ``fab_rsp_err`` = 1 and zero data. Every last beat clears the
+also leaves with ``fab_rsp_err`` = 1 and zero data. A last beat clears the
 flag, with or without an error.
 
 A commit or invalidate changes only the requests that read the key table after
 it. A line in flight keeps the keys and the slot-valid bit that its request
-read at E2, because the tag state holds its own copy.
+read at E2, because the tag state holds a copy.
 
 Key-table commit
 ~~~~~~~~~~~~~~~~
 
 The key table has one port. A request reads it at E2, and a commit or
 invalidate writes it. The write is scheduled two edges ahead so that the two
-never meet.
+do not meet.
 
 .. list-table::
    :header-rows: 1
@@ -382,7 +382,7 @@ build.
 Memories
 --------
 
-The block uses two kit macros, each behind its own wrapper.
+The block uses two kit macros, each behind a wrapper.
 
 .. list-table::
    :header-rows: 1
@@ -403,7 +403,7 @@ The block uses two kit macros, each behind its own wrapper.
        bank 1 (tags 128 to 255)
 
 The kit's views are an abstract and a typical-only Liberty file. The kit
-ships no usable behavioural model of either macro, so the project has its own
+ships no usable behavioural model of either macro, so the project has
 models with the LEF's pins. They are used in simulation only, and synthesis
 reads the Liberty file.
 
@@ -422,7 +422,7 @@ with ``ce_in`` set, ``we_in`` set writes ``wd_in`` and ``rd_out`` holds,
 and ``we_in`` clear loads ``rd_out`` with the word at ``addr_in``. Without
 ``ce_in``, ``rd_out`` holds.
 
-Both banks of the tag state are read at every beat's E2 and the bank select
+Both banks of the tag state are read at each beat's E2 and the bank select
 discards one. A write goes only to the bank of its tag. Each macro gets at
 most one write per edge, because one request is accepted per cycle and the
 k0, k1 and mask writes of different requests go to different macros. The
@@ -458,7 +458,7 @@ request and acknowledge handshake with the address, write data, direction and
 read data held stable while the request or acknowledge is high. The request,
 the acknowledge and the core-reset view each pass a two-flop synchronizer
 (``ime_sync``). The held buses are not synchronized and are bounded instead.
-Every path between the domains must arrive within one ``clk`` period
+Each path between the domains must arrive within one ``clk`` period
 (0.941 ns), which is less than the shortest synchronizer delay, and has no
 hold check. The constraints give this bound by ``set_max_delay`` with clock
 latency ignored.
@@ -468,8 +468,8 @@ Resets
 
 ``rst_n`` resets the core domain and ``apb_rst_n`` the APB domain. Both are
 active low and may be asserted and released at any time. Each passes a
-two-flop synchronizer of plain flops in its own domain (``ime_reset_sync``),
-because no ASAP7 scan flop has an asynchronous reset. Every other flop uses
+two-flop synchronizer of plain flops in its domain (``ime_reset_sync``),
+because no ASAP7 scan flop has an asynchronous reset. All other flops use
 the synchronized reset synchronously. Datapath registers have no reset. Valid
 bits, flags, state machines and configuration registers do. Both clocks must
 run while either reset is asserted.
@@ -501,7 +501,7 @@ Minimum reset lengths
 A reset held for L cycles keeps its domain in reset for at least L - 1 edges,
 allowing one edge lost to metastability at each end.
 
-The core reset clears every pipeline valid, flag and register in its first
+The core reset clears all pipeline valids, flags and registers at its first
 edge, so the core itself needs only a few cycles. The length is set by the
 crossing. The APB side must see the core enter reset, complete any access that
 is waiting with an error, and drop its request, and the core must see the
@@ -537,7 +537,7 @@ by location after global placement.
      - length
    * - 0 (``scan_in[0]`` to ``scan_out[0]``)
      - ``apb_clk``
-     - every APB-domain flop
+     - all APB-domain flops
    * - 1 to 15
      - ``clk``
      - at most 400 flops each, 6,000 in all
@@ -550,10 +550,10 @@ buffer tree.
 Clock gating
 ~~~~~~~~~~~~
 
-Every stage register group (each lane stage, each key-pipe band, each mask
+Each stage register group (each lane stage, each key-pipe band, each mask
 pipeline stage and the E1 to E3 registers) sits behind an ``ime_clock_gate``.
 Its enable is the valid of the stage it loads and its test enable is
-``scan_en``, so every gate is open during shift. An idle pipeline therefore
+``scan_en``, so all gates are open during shift. An idle pipeline therefore
 stops its clocks, and a stage register keeps its last value while no valid
 passes.
 
@@ -592,7 +592,7 @@ the core's straps.
 Regions
 ~~~~~~~
 
-Data flows from south to north in every lane. The four lanes are columns of
+Data flows from south to north in each lane. The four lanes are columns of
 the full core height, lanes 0 and 1 on the west and lanes 2 and 3 on the
 east. Between them the spine holds the seven macros and the shared logic.
 Each lane has E1 at the south edge, E10 at the north edge and its stages in
@@ -635,10 +635,10 @@ core's south edge. All figures are estimates that move with the core size.
        The 8 um channel between them holds that field's bank select, E3
        register, write data and address registers. The pairs are 4 um apart.
    * - key table
-     - y 45.05 to 91.85, x 60.85 to 94.10, R0
+     - y 45.05 to 91.85, x 58.85 to 92.10, R0
      - pins on its west edge, facing the mask pipeline
    * - mask pipeline and configuration
-     - west of the key table, y 43 to 92
+     - x 11.95 to 56.85, y 41.6 to 95.85
      - mask pipeline, ``ime_cfg``, commit scheduling
    * - side strips
      - x 0 to 11.95 and 94.11 to 106.1, full height
@@ -648,9 +648,9 @@ core's south edge. All figures are estimates that move with the core size.
      - y 91.85 to 95.85
      - north request input registers, north return control registers
 
-Each macro has a 2 um keep-out for cells, and no cell sits in the channels'
-keep-out. The macros obstruct M1 to M4 only, so signals cross them on M5 to
-M7. The key-pipe bands halve the horizontal reach of the key, because each
+Each macro has a 2 um keep-out for cells. The 5.45 um between the tag-state
+row and the key table is mainly a routing channel. The macros obstruct M1 to
+M4 only, so signals cross them on M5 to M7. The key-pipe bands halve the horizontal reach of the key, because each
 band drives its lanes east and west from the spine. If placed timing needs it,
 a band is duplicated per lane pair.
 
@@ -686,7 +686,7 @@ The pin order is matched. Every south pin whose name with ``fab_`` in place of
 plaintext bit ``fab_rsp_data[i]`` leaves the north edge above its return bit
 ``mc_rsp_data[i]``, and each request bit leaves the south edge below the
 place where it entered the north edge. Bit indices rise from west to east on
-both edges. Lane l's 64 data bits lie in its own column (about 0.33 um apart),
+both edges. Lane l's 64 data bits lie in its column (about 0.33 um apart),
 and the request and return control pins lie in the spine. ``clk`` is at the
 centre of the south edge, with ``rst_n`` and ``mc_rsp_ready`` beside it.
 Signals use M1 to M7 only.
@@ -703,7 +703,7 @@ Power grid
      - use
    * - M1, M2
      - along the rows
-     - follow-pin rails on every row
+     - follow-pin rails on each row
    * - M5
      - vertical
      - straps, VDD and VSS each at a 5.4 um pitch (planned). They also join
@@ -729,8 +729,8 @@ Clocking
 ``clk`` enters at the centre of the south edge. A trunk runs up the spine with
 a branch at each stage band, which feeds the lane columns east and west and
 the spine logic at that height. The clock gates sit at the branch ends beside
-their register groups, so every register passes one gate level. ``apb_clk``
-enters on the west edge and has a small tree of its own.
+their register groups, so each register passes one gate level. ``apb_clk``
+enters on the west edge and has a small separate tree.
 
 .. list-table::
    :header-rows: 1
@@ -757,12 +757,13 @@ target leaves 7 ps.
 The macro clock pins hang on the register tree about 40 ps before the
 registers that drive their inputs (E1 for the tag-state read address, E3 for
 the k0 and k1 writes, E9 for the mask write, the key table's address and
-staging registers). Every macro input needs 55 ps of hold (50 ps and the
+staging registers). Each macro input needs 55 ps of hold (50 ps and the
 10% derate) plus 8 ps of uncertainty. With the macro clock 40 ps early, a
 path needs only 23 ps, about the clock-to-output delay of a flop at FF. The
 40 ps is paid from the input paths' setup slack, which is large, and is
-returned to the read paths, whose data arrives 40 ps earlier. Hold at the
-macro inputs is checked at SS and FF after clock tree synthesis.
+returned to the read paths, whose data arrives 40 ps earlier. The binding
+checks are setup and hold at the macro pins at SS and FF after clock tree
+synthesis, and the offset itself is reported beside them.
 
 The project's clock script measures insertion delay, skew, the port registers'
 spread and the macro offset at every corner and mode.
@@ -804,7 +805,7 @@ Cells and flops
 The placed count adds the clock tree, repair and hold buffers, for about
 53,000. Logic and placed counts are reported apart. The customer's estimate is
 49,000 placed cells. ``LANES`` stays 4 for the throughput goal, and a size
-that differs from the estimate is answered by correcting the estimate, never
+that differs from the estimate is answered by correcting the estimate, not
 by padding or cutting logic.
 
 The flop estimate comes from the pipeline. Each lane holds ten 64-bit stage
@@ -870,7 +871,7 @@ port register up to 40 ps on the wrong side of the mean.
      - about 450 ps
    * - APB (``apb_*``), 10 ns clock
      - 5 ns
-     - about 4.8 ns
+     - about 4.6 ns
 
 The budgets follow from the period less the uncertainty, the external delay,
 40 ps of port-register offset, the flop's setup or clock-to-output time and
@@ -885,7 +886,7 @@ Memory paths
 The macros have only a typical Liberty view. Clock to data is 218 ps and setup
 and hold are 50 ps. The 10% derate for a typical-only view makes them 240 ps
 and 55 ps at every corner. Each read is registered after at most a bank
-select. Every figure that rests on these views is an estimate.
+select. Figures that rest on these views are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -912,8 +913,8 @@ the first routed run.
 Threshold voltage
 ~~~~~~~~~~~~~~~~~
 
-Cells are ASAP7 7.5-track. LVT cells come first, and every flop, clock gate
-and clock buffer is LVT. SLVT cells may make up at most 28% of the placed
+Cells are ASAP7 7.5-track. LVT cells come first, and all flops, clock gates
+and clock buffers are LVT. SLVT cells may make up at most 28% of the placed
 instances, and RVT cells are allowed. ``DFFHQx4`` (which has no scan twin)
 and asynchronous flops are not used.
 
@@ -967,7 +968,7 @@ every cycle of its measuring window.
 Verification
 ------------
 
-The reference model gives the plaintext of every line from the slot, the
+The reference model gives the plaintext of each line from the slot, the
 address and the ciphertext. The self-checking testbench drives the block as
 the fabric, the controller and the APB master, and has these runs:
 
@@ -1030,5 +1031,5 @@ Risks
      - the flop estimate exceeds fifteen chains of 400. The count from the
        trial synthesis decides between longer chains and fewer flops.
    * - cell count away from 49,000
-     - the estimate is corrected from the trial synthesis, never padded or
+     - the estimate is corrected from the trial synthesis, not padded or
        cut
