@@ -1,0 +1,226 @@
+module ime_tag_state #(
+  parameter int LANES = 4
+) (
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic                   scan_en,
+  input  logic                   mc_rsp_valid,
+  output logic                   mc_rsp_ready,
+  input  logic [255:0]           mc_rsp_data,
+  input  logic [7:0]             mc_rsp_tag,
+  input  logic                   mc_rsp_last,
+  input  logic                   mc_rsp_err,
+  input  logic                   req_valid_e1,
+  input  logic [7:0]             req_tag_e1,
+  input  logic                   dk_valid_e3,
+  input  logic [7:0]             dk_tag_e3,
+  input  logic [127:0]           dk_e3,
+  input  logic                   mask_valid_e9,
+  input  logic [7:0]             mask_tag_e9,
+  input  logic                   mask_slot_valid_e9,
+  input  logic [63:0]            mask_e9,
+  output logic [3:1]             load,
+  output logic [LANES-1:0][63:0] lane_block,
+  output logic                   rd_valid_e3,
+  output logic [7:0]             rd_tag_e3,
+  output logic                   rd_last_e3,
+  output logic                   rd_err_e3,
+  output logic [63:0]            rd_k0_e3,
+  output logic [63:0]            rd_k1_e3,
+  output logic [63:0]            rd_mask_e3
+);
+
+  // beat acceptance, one beat in two cycles with two lanes
+  logic ready_q;
+  logic accept;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready_q <= 1'b1;
+    end else if (LANES == 2) begin
+      ready_q <= ~ready_q;
+    end
+  end
+
+  assign mc_rsp_ready = ready_q & ~rst;
+  assign accept = mc_rsp_valid & mc_rsp_ready;
+
+  // south input registers
+  logic       valid_e1;
+  logic       upper_e1;
+  logic       upper_next;
+  logic [7:0] tag_e1;
+  logic       last_e1;
+  logic       err_e1;
+  logic       e1_clk;
+
+  assign upper_next = (LANES == 2) & valid_e1 & ~upper_e1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_e1 <= 1'b0;
+      upper_e1 <= 1'b0;
+    end else begin
+      valid_e1 <= accept | upper_next;
+      upper_e1 <= upper_next;
+    end
+  end
+
+  ime_clock_gate u_e1_gate (
+    .clk        (clk),
+    .enable     (accept),
+    .test_enable(scan_en),
+    .clk_gated  (e1_clk)
+  );
+
+  always_ff @(posedge e1_clk) begin
+    tag_e1 <= mc_rsp_tag;
+    last_e1 <= mc_rsp_last;
+    err_e1 <= mc_rsp_err;
+  end
+
+  assign load[1] = accept | upper_next;
+
+  // lane blocks, the upper half one cycle later with two lanes
+  if (LANES == 4) begin : g_four
+    assign lane_block = mc_rsp_data;
+  end else begin : g_two
+    logic [127:0] upper_block;
+
+    always_ff @(posedge e1_clk) begin
+      upper_block <= mc_rsp_data[255:128];
+    end
+
+    assign lane_block = upper_next ? upper_block : mc_rsp_data[127:0];
+  end
+
+  // tag valid flags
+  logic [255:0] tag_valid;
+  logic         read_e1;
+  logic         line_done;
+
+  assign read_e1 = valid_e1 & ~upper_e1;
+  assign line_done = read_e1 & last_e1;
+
+  always_ff @(posedge clk) begin
+    for (int tag = 0; tag < 256; tag++) begin
+      if (rst) begin
+        tag_valid[tag] <= 1'b0;
+      end else if ((req_valid_e1 && req_tag_e1 == 8'(tag)) || (line_done && tag_e1 == 8'(tag))) begin
+        tag_valid[tag] <= 1'b0;
+      end else if (mask_valid_e9 && mask_slot_valid_e9 && mask_tag_e9 == 8'(tag)) begin
+        tag_valid[tag] <= 1'b1;
+      end
+    end
+  end
+
+  // mask, k0 and k1 macros for each tag bank
+  logic [63:0] mask_read [2];
+  logic [63:0] k0_read [2];
+  logic [63:0] k1_read [2];
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    logic read_enable;
+    logic key_write;
+    logic mask_write;
+
+    assign read_enable = read_e1 & (tag_e1[7] == 1'(bank));
+    assign key_write = dk_valid_e3 & (dk_tag_e3[7] == 1'(bank));
+    assign mask_write = mask_valid_e9 & (mask_tag_e9[7] == 1'(bank));
+
+    ime_sram_tag u_mask (
+      .clk         (clk),
+      .read_enable (read_enable),
+      .read_addr   (tag_e1[6:0]),
+      .read_data   (mask_read[bank]),
+      .write_enable(mask_write),
+      .write_addr  (mask_tag_e9[6:0]),
+      .write_data  (mask_e9)
+    );
+
+    ime_sram_tag u_k0 (
+      .clk         (clk),
+      .read_enable (read_enable),
+      .read_addr   (tag_e1[6:0]),
+      .read_data   (k0_read[bank]),
+      .write_enable(key_write),
+      .write_addr  (dk_tag_e3[6:0]),
+      .write_data  (dk_e3[127:64])
+    );
+
+    ime_sram_tag u_k1 (
+      .clk         (clk),
+      .read_enable (read_enable),
+      .read_addr   (tag_e1[6:0]),
+      .read_data   (k1_read[bank]),
+      .write_enable(key_write),
+      .write_addr  (dk_tag_e3[6:0]),
+      .write_data  (dk_e3[63:0])
+    );
+  end
+
+  // beat at the macro read
+  logic       valid_e2;
+  logic       upper_e2;
+  logic [7:0] tag_e2;
+  logic       last_e2;
+  logic       err_e2;
+  logic       flag_e2;
+  logic       e2_clk;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_e2 <= 1'b0;
+      upper_e2 <= 1'b0;
+    end else begin
+      valid_e2 <= valid_e1;
+      upper_e2 <= upper_e1;
+    end
+  end
+
+  ime_clock_gate u_e2_gate (
+    .clk        (clk),
+    .enable     (read_e1),
+    .test_enable(scan_en),
+    .clk_gated  (e2_clk)
+  );
+
+  always_ff @(posedge e2_clk) begin
+    tag_e2 <= tag_e1;
+    last_e2 <= last_e1;
+    err_e2 <= err_e1;
+    flag_e2 <= tag_valid[tag_e1];
+  end
+
+  assign load[2] = valid_e1;
+
+  // read data after the bank select, the only logic behind the macros
+  logic e3_clk;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rd_valid_e3 <= 1'b0;
+    end else begin
+      rd_valid_e3 <= valid_e2;
+    end
+  end
+
+  ime_clock_gate u_e3_gate (
+    .clk        (clk),
+    .enable     (valid_e2 & ~upper_e2),
+    .test_enable(scan_en),
+    .clk_gated  (e3_clk)
+  );
+
+  always_ff @(posedge e3_clk) begin
+    rd_tag_e3 <= tag_e2;
+    rd_last_e3 <= last_e2;
+    rd_err_e3 <= err_e2 | ~flag_e2;
+    rd_mask_e3 <= mask_read[tag_e2[7]];
+    rd_k0_e3 <= k0_read[tag_e2[7]];
+    rd_k1_e3 <= k1_read[tag_e2[7]];
+  end
+
+  assign load[3] = valid_e2;
+
+endmodule
