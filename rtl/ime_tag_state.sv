@@ -30,39 +30,61 @@ module ime_tag_state #(
   output logic [63:0]            rd_mask_e3
 );
 
-  // beat acceptance, one beat in two cycles with two lanes
-  logic ready_q;
-  logic accept;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      ready_q <= 1'b1;
-    end else if (LANES == 2) begin
-      ready_q <= ~ready_q;
-    end
-  end
-
-  assign mc_rsp_ready = ready_q & ~rst;
-  assign accept = mc_rsp_valid & mc_rsp_ready;
-
-  // south input registers
+  // beat acceptance and lane blocks. With two lanes a beat is taken every
+  // other cycle, and its upper half follows as a second item one cycle later.
+  logic       accept;
   logic       valid_e1;
   logic       upper_e1;
+  logic       upper_e2;
   logic       upper_next;
   logic [7:0] tag_e1;
   logic       last_e1;
   logic       err_e1;
   logic       e1_clk;
 
-  assign upper_next = (LANES == 2) & valid_e1 & ~upper_e1;
+  assign accept = mc_rsp_valid & mc_rsp_ready;
 
+  if (LANES == 4) begin : g_four
+    assign mc_rsp_ready = ~rst;
+    assign upper_next = 1'b0;
+    assign upper_e1 = 1'b0;
+    assign upper_e2 = 1'b0;
+    assign lane_block = mc_rsp_data;
+  end else begin : g_two
+    logic         ready_q;
+    logic         upper_e1_q;
+    logic         upper_e2_q;
+    logic [127:0] upper_block;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        ready_q <= 1'b1;
+        upper_e1_q <= 1'b0;
+        upper_e2_q <= 1'b0;
+      end else begin
+        ready_q <= ~ready_q;
+        upper_e1_q <= upper_next;
+        upper_e2_q <= upper_e1_q;
+      end
+    end
+
+    always_ff @(posedge e1_clk) begin
+      upper_block <= mc_rsp_data[255:128];
+    end
+
+    assign mc_rsp_ready = ready_q & ~rst;
+    assign upper_next = valid_e1 & ~upper_e1_q;
+    assign upper_e1 = upper_e1_q;
+    assign upper_e2 = upper_e2_q;
+    assign lane_block = upper_next ? upper_block : mc_rsp_data[127:0];
+  end
+
+  // south input registers
   always_ff @(posedge clk) begin
     if (rst) begin
       valid_e1 <= 1'b0;
-      upper_e1 <= 1'b0;
     end else begin
       valid_e1 <= accept | upper_next;
-      upper_e1 <= upper_next;
     end
   end
 
@@ -80,19 +102,6 @@ module ime_tag_state #(
   end
 
   assign load[1] = accept | upper_next;
-
-  // lane blocks, the upper half one cycle later with two lanes
-  if (LANES == 4) begin : g_four
-    assign lane_block = mc_rsp_data;
-  end else begin : g_two
-    logic [127:0] upper_block;
-
-    always_ff @(posedge e1_clk) begin
-      upper_block <= mc_rsp_data[255:128];
-    end
-
-    assign lane_block = upper_next ? upper_block : mc_rsp_data[127:0];
-  end
 
   // tag valid flags
   logic [255:0] tag_valid;
@@ -161,7 +170,6 @@ module ime_tag_state #(
 
   // beat at the macro read
   logic       valid_e2;
-  logic       upper_e2;
   logic [7:0] tag_e2;
   logic       last_e2;
   logic       err_e2;
@@ -171,10 +179,8 @@ module ime_tag_state #(
   always_ff @(posedge clk) begin
     if (rst) begin
       valid_e2 <= 1'b0;
-      upper_e2 <= 1'b0;
     end else begin
       valid_e2 <= valid_e1;
-      upper_e2 <= upper_e1;
     end
   end
 
