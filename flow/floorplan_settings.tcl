@@ -1,0 +1,53 @@
+# core size, from the scan-inserted area of cells and macros
+set utilization 0.53
+set aspect_ratio 2.0
+set core_margin_y 1.08
+set core_margin_x [expr {$aspect_ratio * $core_margin_y}]
+
+# lane columns, each as wide as its own cells need at the same utilization
+set lane_count 4
+set lane_pattern {^g_lane\\?\[([0-9]+)\\?\]\.}
+
+# tag-state row of facing pairs along the south of the spine, bank 0 west of its channel
+set tag_master fakeregfile_128x64
+set tag_pattern {\.g_bank\\?\[([01])\\?\]\.u_([a-z0-9]+)\.}
+set tag_pair_order {k0 mask k1}
+set tag_orient {MY R0}
+set tag_channel 8.0
+set tag_pair_gap 4.0
+set south_strip 6.0
+
+# key table in the east of the spine, above a routing channel over the tag-state row
+set key_master fakeram7_64x256
+set key_orient R0
+set key_channel 5.45
+
+# region of the mask pipeline and the configuration registers
+set pipe_pattern {^u_(mask_pipe|cfg)\.}
+
+# cell keep-out around every macro
+set macro_keepout 2.0
+
+# taps
+set tap_distance 25
+
+# pins
+set pin_layer_north_south M5
+set pin_layer_west_east M4
+set pin_width 0.024
+set pin_length 0.3
+set pin_track_pitch 0.048
+set pin_track_offset 0.012
+set west_east_pin_pitch 0.48
+set control_pin_pitch 0.96
+
+# power grid, its top straps the block's supply pins
+set top_supply_layer M7
+set strap_pitch 5.4
+set top_strap_pitch 10.0
+set top_strap_offset 2.5
+set via67_cut_pitch {0.078 0.078}
+
+# routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
