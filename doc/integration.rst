@@ -123,7 +123,7 @@ The insertion delay from the clock pin to the block's registers is at most
 it as the clock pin's latency. The chip's clock tree balances the four
 instances, the controllers and the fabric with that latency. ``scan_en`` is
 held at 0 in functional operation, and ``shift`` holds it at 1 with both
-clocks at 10 ns. Chain 0 is in the ``apb_clk`` domain and chains 1 to 15 in
+clocks at 10 ns. Chain 0 is in the ``apb_clk`` domain and chains 1 to 19 in
 the ``clk`` domain.
 
 The block was timed with the external delays below, counted from the mean

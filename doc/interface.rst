@@ -204,11 +204,11 @@ East edge (scan)
      - shift enable, held at 0 in functional operation
    * - ``scan_in``
      - in
-     - 16
+     - 20
      - chain inputs, chain 0 in the ``apb_clk`` domain
    * - ``scan_out``
      - out
-     - 16
+     - 20
      - chain outputs, tied low in the RTL until stitching
 
 Transfers

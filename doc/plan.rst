@@ -538,12 +538,12 @@ by location after global placement.
    * - 0 (``scan_in[0]`` to ``scan_out[0]``)
      - ``apb_clk``
      - all APB-domain flops
-   * - 1 to 15
+   * - 1 to 19
      - ``clk``
-     - at most 400 flops each, 6,000 in all
+     - at most 400 flops each, 7,600 in all
 
 No chain ends on the first stage of a synchronizer. The RTL declares
-``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]``, with ``scan_out`` tied
+``scan_en``, ``scan_in[19:0]`` and ``scan_out[19:0]``, with ``scan_out`` tied
 low and ``scan_in`` unread until stitching. ``scan_en`` is distributed by a
 buffer tree.
 
@@ -679,7 +679,7 @@ Pins
      - ``apb_*``, 83 pins
    * - east
      - M4
-     - ``scan_*``, 33 pins
+     - ``scan_*``, 41 pins
 
 The pin order is matched. Every south pin whose name with ``fab_`` in place of
 ``mc_`` names a north pin sits at that north pin's x offset. So each
@@ -811,9 +811,9 @@ by padding or cutting logic.
 The flop estimate comes from the pipeline. Each lane holds ten 64-bit stage
 registers (E1 to E10), the key pipe carries k0, k1 and M through six bands,
 and the configuration holds 256 staging bits, 256 tag-valid flags and 64
-slot-valid flags. About 6,400 of the flops are in the core domain, more than
-the 6,000 that fifteen chains of 400 take. The trial synthesis's count decides
-whether the chain length or the pipeline changes (see Risks).
+slot-valid flags. About 6,400 of the flops are in the core domain (6,334 in the
+trial synthesis), more than the 6,000 that fifteen chains of 400 take, so the
+core domain has nineteen chains, which hold up to 7,600.
 
 Stage
 ~~~~~
@@ -1028,8 +1028,8 @@ Risks
    * - hold at macro and port inputs
      - macro clocks 40 ps early, hold buffers counted in the placed total
    * - scan chain length
-     - the flop estimate exceeds fifteen chains of 400. The count from the
-       trial synthesis decides between longer chains and fewer flops.
+     - the trial synthesis has more core flops than fifteen chains of 400
+       hold, so the core domain has nineteen chains of at most 400.
    * - cell count away from 49,000
      - the estimate is corrected from the trial synthesis, not padded or
        cut

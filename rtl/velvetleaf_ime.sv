@@ -35,8 +35,8 @@ module velvetleaf_ime #(
   output logic         apb_pready,
   output logic         apb_pslverr,
   input  logic         scan_en,
-  input  logic [15:0]  scan_in,
-  output logic [15:0]  scan_out
+  input  logic [19:0]  scan_in,
+  output logic [19:0]  scan_out
 );
 
   // resets
@@ -326,9 +326,9 @@ module velvetleaf_ime #(
   end
 
   // scan chains are stitched after placement
-  logic [15:0] unused_scan_in;
+  logic [19:0] unused_scan_in;
 
   assign unused_scan_in = scan_in;
-  assign scan_out = 16'b0;
+  assign scan_out = 20'b0;
 
 endmodule
