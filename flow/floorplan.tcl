@@ -149,18 +149,18 @@ proc hold_to_region {name box members} {
   set group [odb::dbGroup_create $region $name]
   foreach inst $members { $group addInst $inst }
 }
-set lane_members [lrepeat $lane_count {}]
+set lane_members {}
 set pipe_members {}
 foreach inst [$block getInsts] {
   if {[regexp $lane_pattern [$inst getName] -> lane]} {
-    lset lane_members $lane [concat [lindex $lane_members $lane] [list $inst]]
+    dict lappend lane_members $lane $inst
   } elseif {[regexp $pipe_pattern [$inst getName]]} {
     lappend pipe_members $inst
   }
 }
 for {set lane 0} {$lane < $lane_count} {incr lane} {
   set x0 [lindex $lane_x0 $lane]
-  hold_to_region lane$lane [list $x0 $core_y0 [expr {$x0 + [lindex $lane_widths $lane]}] $core_y1] [lindex $lane_members $lane]
+  hold_to_region lane$lane [list $x0 $core_y0 [expr {$x0 + [lindex $lane_widths $lane]}] $core_y1] [dict get $lane_members $lane]
 }
 set tag_y1 [expr {$tag_y + [microns [$tag_cell getHeight]] + $macro_keepout}]
 hold_to_region mask_pipeline [list $tag_x0 $tag_y1 [expr {$key_x - $macro_keepout}] $core_y1] $pipe_members
