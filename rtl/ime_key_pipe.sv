@@ -1,10 +1,13 @@
-module ime_key_pipe (
+module ime_key_pipe #(
+  parameter int LANES = 4
+) (
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
   input  logic        rd_valid_e3,
   input  logic [7:0]  rd_tag_e3,
   input  logic        rd_last_e3,
+  input  logic        rd_half_e3,
   input  logic        rd_err_e3,
   input  logic [63:0] rd_k0_e3,
   input  logic [63:0] rd_k1_e3,
@@ -13,6 +16,7 @@ module ime_key_pipe (
   output logic [63:0] band_k1 [3:9],
   output logic [63:0] band_mask [3:9],
   output logic        band_last [3:9],
+  output logic        band_half [3:9],
   output logic        band_err [3:9],
   output logic [10:4] load,
   output logic        rsp_valid_e10,
@@ -44,6 +48,7 @@ module ime_key_pipe (
   assign band_k1[3] = rd_k1_e3;
   assign band_mask[3] = rd_mask_e3;
   assign band_last[3] = rd_last_e3;
+  assign band_half[3] = rd_half_e3;
   assign band_err[3] = rd_err_e3;
   assign band_tag[3] = rd_tag_e3;
 
@@ -79,6 +84,19 @@ module ime_key_pipe (
     assign band_last[band] = last_q;
     assign band_err[band] = err_q;
     assign band_tag[band] = tag_q;
+
+    // half of the beat, only with two lanes
+    if (LANES == 2) begin : g_half
+      logic half_q;
+
+      always_ff @(posedge band_clk) begin
+        half_q <= band_half[band - 1];
+      end
+
+      assign band_half[band] = half_q;
+    end else begin : g_whole
+      assign band_half[band] = 1'b0;
+    end
   end
 
   // response flags, reset so the outputs are known

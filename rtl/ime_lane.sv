@@ -9,6 +9,7 @@ module ime_lane #(
   input  logic [63:0] band_k1 [3:9],
   input  logic [63:0] band_mask [3:9],
   input  logic        band_last [3:9],
+  input  logic        band_half [3:9],
   input  logic        band_err [3:9],
   output logic [63:0] out_block
 );
@@ -17,13 +18,18 @@ module ime_lane #(
 
   localparam logic [1:0] LANE_INDEX = 2'(LANE);
 
-  // tweak is block j = 4 * last + LANE
-  function automatic logic [63:0] block_tweak(logic last);
-    return {61'b0, last, LANE_INDEX};
+  // tweak is block j = 4 * last + 2 * half + LANE. The half is set only
+  // with two lanes, where LANE is 0 or 1.
+  function automatic logic [63:0] block_tweak(logic last, logic half);
+    return {61'b0, last, LANE_INDEX | {half, 1'b0}};
   endfunction
 
-  function automatic logic [63:0] block_delta(logic [63:0] mask, logic last);
-    return last ? times_alpha_power(mask, LANE + 4) : times_alpha_power(mask, LANE);
+  function automatic logic [63:0] block_delta(logic [63:0] mask, logic last, logic half);
+    logic [63:0] lower;
+    logic [63:0] upper;
+    lower = last ? times_alpha_power(mask, LANE + 4) : times_alpha_power(mask, LANE);
+    upper = last ? times_alpha_power(mask, LANE + 6) : times_alpha_power(mask, LANE + 2);
+    return half ? upper : lower;
   endfunction
 
   // stage clock gates
@@ -43,7 +49,7 @@ module ime_lane #(
   logic [63:0] round_key [4:9];
 
   for (genvar band = 3; band <= 9; band++) begin : g_tweak
-    assign tweak[band] = block_tweak(band_last[band]);
+    assign tweak[band] = block_tweak(band_last[band], band_half[band]);
   end
 
   for (genvar band = 4; band <= 6; band++) begin : g_forward_key
@@ -75,7 +81,7 @@ module ime_lane #(
   logic [63:0] whitened;
   logic [63:0] state_e4;
 
-  assign whitened = block_e3 ^ block_delta(band_mask[3], band_last[3]) ^ whitening_key(band_k0[3]) ^ band_k1[3] ^ REFLECTION ^ tweak[3];
+  assign whitened = block_e3 ^ block_delta(band_mask[3], band_last[3], band_half[3]) ^ whitening_key(band_k0[3]) ^ band_k1[3] ^ REFLECTION ^ tweak[3];
 
   always_ff @(posedge stage_clk[4]) begin
     state_e4 <= whitened;
@@ -237,7 +243,7 @@ module ime_lane #(
     .state_out(inverse1_out)
   );
 
-  assign plaintext = inverse1_out ^ band_k0[9] ^ band_k1[9] ^ tweak[9] ^ block_delta(band_mask[9], band_last[9]);
+  assign plaintext = inverse1_out ^ band_k0[9] ^ band_k1[9] ^ tweak[9] ^ block_delta(band_mask[9], band_last[9], band_half[9]);
 
   always_ff @(posedge stage_clk[10]) begin
     out_block <= band_err[9] ? 64'b0 : plaintext;

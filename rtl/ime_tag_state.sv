@@ -24,6 +24,7 @@ module ime_tag_state #(
   output logic                   rd_valid_e3,
   output logic [7:0]             rd_tag_e3,
   output logic                   rd_last_e3,
+  output logic                   rd_half_e3,
   output logic                   rd_err_e3,
   output logic [63:0]            rd_k0_e3,
   output logic [63:0]            rd_k1_e3,
@@ -49,11 +50,13 @@ module ime_tag_state #(
     assign upper_next = 1'b0;
     assign upper_e1 = 1'b0;
     assign upper_e2 = 1'b0;
+    assign rd_half_e3 = 1'b0;
     assign lane_block = mc_rsp_data;
   end else begin : g_two
     logic         ready_q;
     logic         upper_e1_q;
     logic         upper_e2_q;
+    logic         upper_e3_q;
     logic [127:0] upper_block;
 
     always_ff @(posedge clk) begin
@@ -61,10 +64,12 @@ module ime_tag_state #(
         ready_q <= 1'b1;
         upper_e1_q <= 1'b0;
         upper_e2_q <= 1'b0;
+        upper_e3_q <= 1'b0;
       end else begin
         ready_q <= ~ready_q;
         upper_e1_q <= upper_next;
         upper_e2_q <= upper_e1_q;
+        upper_e3_q <= upper_e2_q;
       end
     end
 
@@ -76,6 +81,7 @@ module ime_tag_state #(
     assign upper_next = valid_e1 & ~upper_e1_q;
     assign upper_e1 = upper_e1_q;
     assign upper_e2 = upper_e2_q;
+    assign rd_half_e3 = upper_e3_q;
     assign lane_block = upper_next ? upper_block : mc_rsp_data[127:0];
   end
 

@@ -197,6 +197,7 @@ module velvetleaf_ime #(
   logic                    rd_valid_e3;
   logic [7:0]              rd_tag_e3;
   logic                    rd_last_e3;
+  logic                    rd_half_e3;
   logic                    rd_err_e3;
   logic [63:0]             rd_k0_e3;
   logic [63:0]             rd_k1_e3;
@@ -226,6 +227,7 @@ module velvetleaf_ime #(
     .rd_valid_e3       (rd_valid_e3),
     .rd_tag_e3         (rd_tag_e3),
     .rd_last_e3        (rd_last_e3),
+    .rd_half_e3        (rd_half_e3),
     .rd_err_e3         (rd_err_e3),
     .rd_k0_e3          (rd_k0_e3),
     .rd_k1_e3          (rd_k1_e3),
@@ -236,19 +238,21 @@ module velvetleaf_ime #(
   logic [63:0] band_k1 [3:9];
   logic [63:0] band_mask [3:9];
   logic        band_last [3:9];
+  logic        band_half [3:9];
   logic        band_err [3:9];
   logic        rsp_valid_e10;
   logic [7:0]  rsp_tag_e10;
   logic        rsp_last_e10;
   logic        rsp_err_e10;
 
-  ime_key_pipe u_key_pipe (
+  ime_key_pipe #(.LANES(LANES)) u_key_pipe (
     .clk          (clk),
     .rst          (rst),
     .scan_en      (scan_en),
     .rd_valid_e3  (rd_valid_e3),
     .rd_tag_e3    (rd_tag_e3),
     .rd_last_e3   (rd_last_e3),
+    .rd_half_e3   (rd_half_e3),
     .rd_err_e3    (rd_err_e3),
     .rd_k0_e3     (rd_k0_e3),
     .rd_k1_e3     (rd_k1_e3),
@@ -257,6 +261,7 @@ module velvetleaf_ime #(
     .band_k1      (band_k1),
     .band_mask    (band_mask),
     .band_last    (band_last),
+    .band_half    (band_half),
     .band_err     (band_err),
     .load         (load[10:4]),
     .rsp_valid_e10(rsp_valid_e10),
@@ -278,6 +283,7 @@ module velvetleaf_ime #(
       .band_k1  (band_k1),
       .band_mask(band_mask),
       .band_last(band_last),
+      .band_half(band_half),
       .band_err (band_err),
       .out_block(lane_out[lane])
     );
@@ -292,27 +298,27 @@ module velvetleaf_ime #(
     assign fab_rsp_valid = rsp_valid_e10;
     assign fab_rsp_data = lane_out;
   end else begin : g_two
-    // The halves of a beat leave the lanes in adjacent cycles, so the half
-    // toggles with every result. It resets to upper, because the first
-    // result after reset is a lower half.
-    logic         upper_e10;
+    // the lower half leaves the lanes one cycle ahead of the upper half and
+    // is held until the upper half joins it
+    logic         upper_load;
     logic         beat_valid;
     logic [127:0] lower_block;
     logic         lower_clk;
+    logic         unused_item_valid;
+
+    assign upper_load = load[10] & band_half[9];
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        upper_e10 <= 1'b1;
         beat_valid <= 1'b0;
       end else begin
-        upper_e10 <= upper_e10 ^ load[10];
-        beat_valid <= load[10] & ~upper_e10;
+        beat_valid <= upper_load;
       end
     end
 
     ime_clock_gate u_lower_gate (
       .clk        (clk),
-      .enable     (rsp_valid_e10 & ~upper_e10),
+      .enable     (upper_load),
       .test_enable(scan_en),
       .clk_gated  (lower_clk)
     );
@@ -321,6 +327,8 @@ module velvetleaf_ime #(
       lower_block <= lane_out;
     end
 
+    // a beat is valid with its upper half, so the item valid goes unread
+    assign unused_item_valid = rsp_valid_e10;
     assign fab_rsp_valid = beat_valid;
     assign fab_rsp_data = {lane_out, lower_block};
   end
