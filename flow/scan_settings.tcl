@@ -12,6 +12,5 @@ set chain_clock_core clk
 set chain_clock_apb apb_clk
 set apb_chain 0
 set first_core_chain 1
-set last_core_chain 15
 set max_chain_length 400
 set synchronizer_modules {ime_sync ime_reset_sync}

@@ -102,6 +102,8 @@ proc band_order {insts} {
 }
 
 set chains [dict create $apb_chain [band_order $apb_flops]]
+# the core takes every chain after the APB one that the ports provide
+set last_core_chain [expr {[llength [get_ports $scan_in_port*]] - 1}]
 set core_count [expr {$last_core_chain - $first_core_chain + 1}]
 set per_chain [expr {([llength $core_flops] + $core_count - 1) / $core_count}]
 # chains over the limit are still stitched, so that the layout goes on, and the floorplan
