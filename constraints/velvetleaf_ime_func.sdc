@@ -36,7 +36,7 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $apb_scan_input
 set_load 10 $apb_scan_output
 
 # core clock, core reset and the core scan chains
-set core_chains {1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}
+set core_chains {1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19}
 set core_inputs [get_ports [concat rst_n scan_en [lmap chain $core_chains {format {scan_in[%d]} $chain}]]]
 set core_outputs [get_ports [lmap chain $core_chains {format {scan_out[%d]} $chain}]]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]

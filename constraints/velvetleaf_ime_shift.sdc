@@ -10,7 +10,7 @@ source [file join [file dirname [info script]] velvetleaf_ime_common.sdc]
 set_case_analysis 1 [get_ports scan_en]
 
 # ports by clock domain, one tester budget for all
-set core_chains {1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}
+set core_chains {1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19}
 set core_inputs [get_ports -filter "direction == input" {fab_* mc_* rst_n scan_en}]
 set core_inputs [concat $core_inputs [get_ports [lmap chain $core_chains {format {scan_in[%d]} $chain}]]]
 set core_outputs [get_ports -filter "direction == output" {fab_* mc_*}]
