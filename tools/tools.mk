@@ -73,3 +73,7 @@ equiv-layout: $(EQUIV_DIR)/layout/passed
 
 $(EQUIV_DIR)/layout/passed: $(LAYOUT_NETLIST) $(BUILD)/stamps/rtl.sum $(EQUIV_JOB) tools/drop_outputs.py
 	$(call equiv_run,$(EQUIV_DIR)/layout,$(LAYOUT_NETLIST),$(SYNTH_DIR)/stages,scan_en: 0,scan_out)
+
+# place and route
+PNR_RUN := $(PNR) -exit
+PNR_PLACE_HOOK := tools/hooks/place_report.tcl
