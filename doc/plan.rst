@@ -319,7 +319,8 @@ the controller has taken the request yet.
    * - E10
      - n + 9
      - M written to the mask macro at the tag. The tag's valid flag is set if
-       the slot-valid bit sampled at E2 was set.
+       the slot-valid bit sampled at E2 was set and no last beat of the tag
+       has been read since E2.
 
 A return read at edge ``n + 10`` or later sees the new mask, keys and flag.
 That is a beat sampled at the south pins at edge ``n + 9`` or later. The
@@ -332,8 +333,11 @@ Tag state
 
 The tag-valid flag of a tag is cleared at E2 of its request, set at E10 of the
 request if the slot was valid at E2, and cleared at E2 of the line's last
-beat. When a clear and a set of one tag fall on one edge, the clear wins. A
-beat whose flag is clear at its E2 leaves with ``fab_rsp_err`` = 1 and zero
+beat. When a clear and a set of one tag fall on one edge, the clear wins. The
+set is also dropped if a last beat of the tag was read at the request's E2 or
+later, because that line has then already left early. A shadow of the requests
+between E2 and E10 keeps each one's tag and marks it when such a beat is read.
+A beat whose flag is clear at its E2 leaves with ``fab_rsp_err`` = 1 and zero
 data. This covers a beat that arrives before its mask is written, a beat of an
 unknown or finished tag, a line of an invalid slot, and any beat after a core
 reset until its tag is requested again. A beat sampled with ``mc_rsp_err`` = 1

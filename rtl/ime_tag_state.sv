@@ -117,13 +117,69 @@ module ime_tag_state #(
   assign read_e1 = valid_e1 & ~upper_e1;
   assign line_done = read_e1 & last_e1;
 
+  // requests between key read (E2) and mask write (E10). A last beat of a
+  // request's tag in that window means the line has already left early, so
+  // the mask write must not set the flag.
+  logic [7:2] shadow_valid;
+  logic [7:0] shadow_tag [2:8];
+  logic       shadow_closed [2:8];
+  logic       shadow_hit [2:8];
+  logic       closed_e9;
+  logic       mask_set;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      shadow_valid <= '0;
+      closed_e9 <= 1'b0;
+    end else begin
+      shadow_valid <= {shadow_valid[6:2], req_valid_e1};
+      closed_e9 <= shadow_closed[8] | shadow_hit[8];
+    end
+  end
+
+  for (genvar stage = 2; stage <= 8; stage++) begin : g_shadow
+    logic       shadow_load;
+    logic       shadow_clk;
+    logic [7:0] tag_q;
+    logic       closed_q;
+
+    ime_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (shadow_load),
+      .test_enable(scan_en),
+      .clk_gated  (shadow_clk)
+    );
+
+    if (stage == 2) begin : g_first
+      assign shadow_load = req_valid_e1;
+
+      always_ff @(posedge shadow_clk) begin
+        tag_q <= req_tag_e1;
+        closed_q <= line_done & (tag_e1 == req_tag_e1);
+      end
+    end else begin : g_next
+      assign shadow_load = shadow_valid[stage - 1];
+
+      always_ff @(posedge shadow_clk) begin
+        tag_q <= shadow_tag[stage - 1];
+        closed_q <= shadow_closed[stage - 1] | shadow_hit[stage - 1];
+      end
+    end
+
+    assign shadow_tag[stage] = tag_q;
+    assign shadow_closed[stage] = closed_q;
+    assign shadow_hit[stage] = line_done & (tag_e1 == tag_q);
+  end
+
+  assign mask_set = mask_valid_e9 & mask_slot_valid_e9 & ~closed_e9;
+
   always_ff @(posedge clk) begin
     for (int tag = 0; tag < 256; tag++) begin
       if (rst) begin
         tag_valid[tag] <= 1'b0;
       end else if ((req_valid_e1 && req_tag_e1 == 8'(tag)) || (line_done && tag_e1 == 8'(tag))) begin
         tag_valid[tag] <= 1'b0;
-      end else if (mask_valid_e9 && mask_slot_valid_e9 && mask_tag_e9 == 8'(tag)) begin
+      end else if (mask_set && mask_tag_e9 == 8'(tag)) begin
         tag_valid[tag] <= 1'b1;
       end
     end
