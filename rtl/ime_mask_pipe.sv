@@ -65,6 +65,11 @@ module ime_mask_pipe (
     tweak_k1_e3 <= slot_rdata[63:0];
   end
 
+  // the offset within the line does not enter the mask
+  logic [5:0] unused_offset;
+
+  assign unused_offset = req_addr_e2[5:0];
+
   assign tag[3] = tag_e3;
   assign slot_valid[3] = slot_valid_e3;
   assign tweak_k0[3] = tweak_k0_e3;
