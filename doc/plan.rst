@@ -815,7 +815,7 @@ by padding or cutting logic.
 The flop estimate comes from the pipeline. Each lane holds ten 64-bit stage
 registers (E1 to E10), the key pipe carries k0, k1 and M through six bands,
 and the configuration holds 256 staging bits, 256 tag-valid flags and 64
-slot-valid flags. About 6,400 of the flops are in the core domain (6,334 in the
+slot-valid flags. About 6,400 of the flops are in the core domain (6,412 in the
 trial synthesis), more than the 6,000 that fifteen chains of 400 take, so the
 core domain has nineteen chains, which hold up to 7,600.
 

@@ -126,6 +126,13 @@ module ime_tag_state #(
   logic       shadow_hit [2:8];
   logic       closed_e9;
   logic       mask_set;
+  logic [7:0] compare_tag_e1;
+
+  // the compares take a copy of the beat's tag, so that its load stays off
+  // the flag decode and read
+  always_ff @(posedge e1_clk) begin
+    compare_tag_e1 <= mc_rsp_tag;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -155,7 +162,7 @@ module ime_tag_state #(
 
       always_ff @(posedge shadow_clk) begin
         tag_q <= req_tag_e1;
-        closed_q <= line_done & (tag_e1 == req_tag_e1);
+        closed_q <= line_done & (compare_tag_e1 == req_tag_e1);
       end
     end else begin : g_next
       assign shadow_load = shadow_valid[stage - 1];
@@ -168,7 +175,7 @@ module ime_tag_state #(
 
     assign shadow_tag[stage] = tag_q;
     assign shadow_closed[stage] = closed_q;
-    assign shadow_hit[stage] = line_done & (tag_e1 == tag_q);
+    assign shadow_hit[stage] = line_done & (compare_tag_e1 == tag_q);
   end
 
   assign mask_set = mask_valid_e9 & mask_slot_valid_e9 & ~closed_e9;
