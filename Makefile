@@ -7,7 +7,7 @@ include tools/tools.mk
 
 RTL_FILES := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all ci signoff FORCE
+.PHONY: all ci signoff model-test function early FORCE
 all: place
 
 # content stamps, so a stage reruns when what it reads changes, not its date
@@ -20,3 +20,29 @@ endef
 $(BUILD)/stamps/rtl.sum: design.json $(RTL_FILES) FORCE ; $(stamp)
 
 include flow/flow.mk
+
+# reference model's own tests
+model-test:
+	python3 -m unittest discover -s model -v
+
+# sign-off's function group on the sources (bench and mutants)
+CI_DIR := $(BUILD)/ci
+function:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(CI_DIR)/function
+
+# constraints and taps on the placed layout
+early: $(PNR_DIR)/5_place.def
+	signoff run signoff/$(TOP).toml --early $(PNR_DIR)/5_place.def --out $(CI_DIR)/early
+
+# the landing test: model, bench, synthesis, placement, equivalence of the placed netlist,
+# early sign-off and the floorplan targets; each step counts, and any miss fails the run
+CI_STEPS := model-test function synth equiv-synth place equiv-layout early check_floorplan
+ci:
+	@passed=0; failed=0; missed=""; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
+	done; \
+	echo "ci missed:$${missed:- none}"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
