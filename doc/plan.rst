@@ -172,7 +172,8 @@ holds four blocks.
        128 to 255) and 256 tag-valid flags
    * - ``ime_key_pipe``
      - k0, k1 and M of each beat, with its tag, last, error and valid,
-       registered once per lane stage band and shared by all lanes
+       registered at each lane stage band. Each lane pair has its own copy
+       of k1 and last at every band and of k0, M and error at E9.
    * - ``ime_lane``
      - one block, with Delta_j, pre-whitening, 16 S-box layers and
        post-whitening
@@ -792,7 +793,7 @@ Cells and flops
      - 1,550
    * - key pipe
      - 1,500
-     - 1,220
+     - 1,760
    * - tag state
      - 2,500
      - 230
@@ -804,7 +805,7 @@ Cells and flops
      - counted in their units
    * - total
      - 47,800
-     - 6,490
+     - 7,030
 
 The placed count adds the clock tree, repair and hold buffers, for about
 53,000. Logic and placed counts are reported apart. The customer's estimate is
@@ -813,10 +814,11 @@ that differs from the estimate is answered by correcting the estimate, not
 by padding or cutting logic.
 
 The flop estimate comes from the pipeline. Each lane holds ten 64-bit stage
-registers (E1 to E10), the key pipe carries k0, k1 and M through six bands,
-and the configuration holds 256 staging bits, 256 tag-valid flags and 64
-slot-valid flags. About 6,400 of the flops are in the core domain (6,412 in the
-trial synthesis), more than the 6,000 that fifteen chains of 400 take, so the
+registers (E1 to E10), the key pipe carries k0 and M through five bands and
+k1 through six bands for each lane pair, and the configuration holds 256
+staging bits, 256 tag-valid flags and 64 slot-valid flags. About 6,900 of the
+flops are in the core domain (6,938 in the synthesis with the key pipe copied
+per lane pair), more than the 6,000 that fifteen chains of 400 take, so the
 core domain has nineteen chains, which hold up to 7,600.
 
 Stage
@@ -1022,8 +1024,9 @@ Risks
      - trial synthesis of one lane first. The stage cuts follow placed timing,
        with three spare cycles of latency.
    * - key broadcast across lanes
-     - one key register per stage band in the spine, duplicated per lane pair
-       only if placed timing needs it
+     - k1 and last registered at each stage band for each lane pair, because
+       one copy in the spine set the worst placed paths. k0 and M are copied
+       only at E9.
    * - insertion delay with seven macros
      - root at the south centre, trunk up the spine, macro clock pins on the
        register tree

@@ -234,12 +234,13 @@ module velvetleaf_ime #(
     .rd_mask_e3        (rd_mask_e3)
   );
 
-  logic [63:0] band_k0 [3:9];
-  logic [63:0] band_k1 [3:9];
-  logic [63:0] band_mask [3:9];
-  logic        band_last [3:9];
-  logic        band_half [3:9];
-  logic        band_err [3:9];
+  // key bands by lane pair
+  logic [63:0] band_k0 [LANES / 2][3:9];
+  logic [63:0] band_k1 [LANES / 2][3:9];
+  logic [63:0] band_mask [LANES / 2][3:9];
+  logic        band_last [LANES / 2][3:9];
+  logic        band_half [LANES / 2][3:9];
+  logic        band_err [LANES / 2][3:9];
   logic        rsp_valid_e10;
   logic [7:0]  rsp_tag_e10;
   logic        rsp_last_e10;
@@ -279,12 +280,12 @@ module velvetleaf_ime #(
       .scan_en  (scan_en),
       .load     (load),
       .rsp_block(lane_block[lane]),
-      .band_k0  (band_k0),
-      .band_k1  (band_k1),
-      .band_mask(band_mask),
-      .band_last(band_last),
-      .band_half(band_half),
-      .band_err (band_err),
+      .band_k0  (band_k0[lane / 2]),
+      .band_k1  (band_k1[lane / 2]),
+      .band_mask(band_mask[lane / 2]),
+      .band_last(band_last[lane / 2]),
+      .band_half(band_half[lane / 2]),
+      .band_err (band_err[lane / 2]),
       .out_block(lane_out[lane])
     );
   end
@@ -306,7 +307,7 @@ module velvetleaf_ime #(
     logic         lower_clk;
     logic         unused_item_valid;
 
-    assign upper_load = load[10] & band_half[9];
+    assign upper_load = load[10] & band_half[0][9];
 
     always_ff @(posedge clk) begin
       if (rst) begin
