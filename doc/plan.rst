@@ -647,17 +647,20 @@ core's south edge. All figures are estimates that move with the core size.
      - mask pipeline, ``ime_cfg``, commit scheduling
    * - side strips
      - x 0 to 11.95 and 94.11 to 106.1, full height
-     - key-pipe band registers at the height of the lane stages that they
-       feed, driving lanes 0 and 1 west and lanes 2 and 3 east
+     - each lane pair's copy of the key-pipe band registers, at the height of
+       the lane stages that they feed, pair 0 (lanes 0 and 1) west and pair 1
+       (lanes 2 and 3) east. The copy is held to a column against the lanes,
+       as wide as its cells need at 53%, and the rest of each strip holds
+       spine logic.
    * - north strip
      - y 91.85 to 95.85
      - north request input registers, north return control registers
 
 Each macro has a 2 um keep-out for cells. The 5.45 um between the tag-state
 row and the key table is mainly a routing channel. The macros obstruct M1 to
-M4 only, so signals cross them on M5 to M7. The key-pipe bands halve the horizontal reach of the key, because each
-band drives its lanes east and west from the spine. If placed timing needs it,
-a band is duplicated per lane pair.
+M4 only, so signals cross them on M5 to M7. Each lane pair has its own
+key-pipe bands beside it, so a band drives its key only to its two lanes and
+never across the spine.
 
 The APB slave sits at the west edge of lane 0's column next to its pins, and
 the crossing's buses run east to ``ime_cfg`` in the spine. The scan ports sit

@@ -139,9 +139,10 @@ foreach macro $macros {
 }
 
 # Each lane is held to its column, so that its stages climb from E1 at the south pins to E10 at
-# the north pins, and the mask pipeline with the configuration to the spine west of the key
-# table. The regions are inclusive: buffers that later steps add, and the APB slave beside its
-# pins, may stand in them too.
+# the north pins, the mask pipeline with the configuration to the spine west of the key table,
+# and each lane pair's key-pipe bands to the side strip between its lanes and the macros. The
+# regions are inclusive: buffers that later steps add, and the APB slave beside its pins, may
+# stand in them too.
 proc hold_to_region {name box members} {
   set region [odb::dbRegion_create $::block $name]
   $region setRegionType INCLUSIVE
@@ -151,11 +152,14 @@ proc hold_to_region {name box members} {
 }
 set lane_members {}
 set pipe_members {}
+set key_pair_members {}
 foreach inst [$block getInsts] {
   if {[regexp $lane_pattern [$inst getName] -> lane]} {
     dict lappend lane_members $lane $inst
   } elseif {[regexp $pipe_pattern [$inst getName]]} {
     lappend pipe_members $inst
+  } elseif {[regexp $key_pair_pattern [$inst getName] -> pair]} {
+    dict lappend key_pair_members $pair $inst
   }
 }
 for {set lane 0} {$lane < $lane_count} {incr lane} {
@@ -164,6 +168,26 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
 }
 set tag_y1 [expr {$tag_y + [microns [$tag_cell getHeight]] + $macro_keepout}]
 hold_to_region mask_pipeline [list $tag_x0 $tag_y1 [expr {$key_x - $macro_keepout}] $core_y1] $pipe_members
+
+# A lane pair's key-pipe strip lies against the inner edge of its lanes, as wide as its own
+# registers and gates need at the core's utilization, because a region is closed to every other
+# cell and the rest of the side strip stays with the spine's logic.
+set strip_widths {}
+for {set pair 0} {$pair < $lane_count / 2} {incr pair} {
+  if {![dict exists $key_pair_members $pair]} { error "floorplan: no key-pipe band registers of lane pair $pair" }
+  set area 0.0
+  foreach inst [dict get $key_pair_members $pair] { set area [expr {$area + [scan_area $inst]}] }
+  lappend strip_widths [snap [expr {$area / $utilization / $core_height}] $site_width]
+}
+set strip_x0 [list $spine_x0 [expr {$spine_x1 - [lindex $strip_widths 1]}]]
+if {[lindex $strip_x0 0] + [lindex $strip_widths 0] > $tag_x0 - $macro_keepout || [lindex $strip_x0 1] < $tag_x1 + $macro_keepout} {
+  error "floorplan: the key-pipe strips reach the tag-state row"
+}
+for {set pair 0} {$pair < $lane_count / 2} {incr pair} {
+  set x0 [lindex $strip_x0 $pair]
+  hold_to_region key_pair$pair [list $x0 $core_y0 [expr {$x0 + [lindex $strip_widths $pair]}] $core_y1] [dict get $key_pair_members $pair]
+}
+puts [format "floorplan: key-pipe strips %s um wide" [join $strip_widths]]
 
 # taps, also at both ends of the short rows in the channels
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \

@@ -25,6 +25,9 @@ set key_channel 5.45
 # region of the mask pipeline and the configuration registers
 set pipe_pattern {^u_(mask_pipe|cfg)\.}
 
+# key-pipe band registers of each lane pair, west pair 0 and east pair 1
+set key_pair_pattern {^u_key_pipe\.g_pair\\?\[([01])\\?\]\.}
+
 # cell keep-out around every macro
 set macro_keepout 2.0
 
