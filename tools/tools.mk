@@ -77,3 +77,4 @@ $(EQUIV_DIR)/layout/passed: $(LAYOUT_NETLIST) $(BUILD)/stamps/rtl.sum $(EQUIV_JO
 # place and route
 PNR_RUN := $(PNR) -exit
 PNR_PLACE_HOOK := tools/hooks/place_report.tcl
+PNR_CTS_HOOK := tools/hooks/cts_tree.tcl
