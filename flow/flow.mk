@@ -61,3 +61,25 @@ $(PNR_REPORTS)/place.png: $(PNR_DIR)/5_place.def flow/picture.tcl
 check_floorplan: $(PNR_DIR)/2_scan_swap.def $(PNR_DIR)/5_place.def
 	TOP=$(TOP) FLOORPLAN_DEF=$(PNR_DIR)/2_scan_swap.def PLACED_DEF=$(PNR_DIR)/5_place.def RTL_FILES="$(RTL_FILES)" \
 	  $(OPENROAD) -no_splash -exit checks/floorplan_targets.tcl
+
+# clock tree to GDS; the router's own commands for these stages come from hooks named in tools/
+.PHONY: cts route eco final gds views
+cts: $(PNR_DIR)/6_1_cts.odb
+route: $(PNR_DIR)/6_2_route.odb
+eco: $(PNR_DIR)/6_3_eco.odb
+final: $(PNR_DIR)/6_final.odb
+gds: $(PNR_DIR)/6_final.gds
+
+FLOW_CORNERS := flow/corners.tcl $(FLOW_COMMON)
+
+define pnr_hooked_stage
+	@mkdir -p $(PNR_DIR) $(PNR_REPORTS)
+	@echo "$(PNR_RUN) flow/$(1).tcl"
+	@$(FLOW_ENV) STAGE_HOOK=$(2) $(PNR_RUN) flow/$(1).tcl > $(PNR_DIR)/$(notdir $(basename $@)).log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/$(notdir $(basename $@)).log; exit 1; }
+	@grep -E '^$(1):' $(PNR_DIR)/$(notdir $(basename $@)).log || true
+endef
+
+$(PNR_STAMPS)/cts.sum: $(PNR_DIR)/5_place.odb $(FLOW_CORNERS) flow/cts_settings.tcl flow/cts.tcl $(PNR_CTS_HOOK) FORCE ; $(stamp)
+$(PNR_DIR)/6_1_cts.odb: $(PNR_STAMPS)/cts.sum
+	$(call pnr_hooked_stage,cts,$(PNR_CTS_HOOK))

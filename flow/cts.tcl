@@ -1,0 +1,184 @@
+source flow/corners.tcl
+read_corner_stage $::env(RESULTS_DIR)/5_place.odb $corner_names 0
+source flow/cts_settings.tcl
+stage_hook read
+set block [ord::get_db_block]
+
+# The macros' clock pins leave the clock net, so that the tree balances the registers alone and
+# the pins can be hung on it early afterwards.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach {pin inputs} $macro_clock_inputs {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    lappend macro_clock_pins [list $iterm $inputs]
+    $iterm disconnect
+  }
+}
+
+# Each clock gate moves to the middle of the registers that it drives, so that its weak output
+# needs no long wire before the tree of its branch begins.
+foreach inst [$block getInsts] {
+  if {![string match $clock_gate_pattern [[$inst getMaster] getName]]} continue
+  set output [$inst findITerm $clock_gate_output]
+  if {[$output getNet] eq "NULL"} continue
+  set x 0
+  set y 0
+  set count 0
+  foreach load [[$output getNet] getITerms] {
+    if {![$load isInputSignal]} continue
+    lassign [$load getAvgXY] found load_x load_y
+    incr x $load_x
+    incr y $load_y
+    incr count
+  }
+  if {$count} { $inst setLocation [expr {$x / $count}] [expr {$y / $count}] }
+}
+detailed_placement
+
+# clock wires on M5, whose resistance is under half of the platform's clock estimate
+set_wire_rc -clock -layer $clock_wire_layer
+
+set cts_options [list -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_size $clock_sink_cluster_size -sink_clustering_max_diameter $clock_sink_cluster_diameter]
+stage_hook tree
+clock_tree_synthesis {*}$cts_options
+
+# port budgets now count from the registers' mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+
+# arrival of a clock pin's rising edge at one corner, midway between early and late
+proc rise_arrival {pin corner} {
+  with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { return "" }
+  expr {($early + $late) / 2}
+}
+
+# registers whose outputs reach the macro inputs that a clock pin samples
+proc feeding_registers {inst inputs} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    foreach pattern $inputs {
+      if {[string match $pattern $name] && [$iterm getNet] ne "NULL"} { lappend pins [sta::db_to_sta_pin $iterm] }
+    }
+  }
+  set names {}
+  foreach start [get_fanin -flat -startpoints_only -to $pins] {
+    set name [get_full_name $start]
+    if {[string match */CLK $name]} { lappend names $name }
+  }
+  lsort -unique $names
+}
+
+# loads of the clock tree ahead of any clock gate: place and fast-corner arrival of each
+proc ungated_tree_loads {corner} {
+  set loads {}
+  set queue [list [[$::block findBTerm clk] getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      set time [rise_arrival [sta::db_to_sta_pin $iterm] $corner]
+      if {$time ne ""} { lappend loads [list $net $x $y $time] }
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
+      }
+    }
+  }
+  return $loads
+}
+
+# Each macro clock pin is driven by a buffer of its own beside it, fed from the tree load whose
+# clock, with the buffer's delay, comes closest to the pin's lead over the registers that feed
+# its inputs, at the fast corner where hold binds. A load beyond the reach pays for its distance.
+set tree_loads [ungated_tree_loads $fast_corner]
+set dbu [$block getDbUnitsPerMicron]
+proc nearest_tap {iterm target} {
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  foreach load $::tree_loads {
+    lassign $load net load_x load_y time
+    set distance [expr {(abs($load_x - $x) + abs($load_y - $y)) / double($::dbu)}]
+    set cost [expr {abs($time - $target) + 0.5 * max(0.0, $distance - $::macro_clock_reach)}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $net $time $distance [expr {double($load_x) / $::dbu}] [expr {double($load_y) / $::dbu}]]
+    }
+  }
+  lrange $best 1 end
+}
+
+set macro_feeders {}
+set macro_buffers {}
+foreach entry $macro_clock_pins {
+  lassign $entry iterm inputs
+  set inst [$iterm getInst]
+  set feeders [feeding_registers $inst $inputs]
+  set times [lmap name $feeders { rise_arrival [get_pins $name] $fast_corner }]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  lassign [nearest_tap $iterm [expr {$mean - $macro_clock_lead - $macro_clock_buffer_delay}]] net time distance x y
+  $iterm connect $net
+  set pin [sta::db_to_sta_pin $iterm]
+  set name macro_clock_[regsub -all {[^A-Za-z0-9]+} [[$iterm getMTerm] getName]_[$inst getName] _]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  insert_buffer -load_pins $pin -buffer_cell $macro_clock_buffer -buffer_name $name -net_name $name \
+    -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]]
+  dict set macro_feeders $pin $feeders
+  dict set macro_buffers $pin [list $iterm $mean [[$iterm getNet] getFirstOutput]]
+}
+estimate_parasitics -placement
+
+# a second pass moves each buffer to the tap that its measured delay asks for
+dict for {pin entry} $macro_buffers {
+  lassign $entry iterm mean output
+  set buffer [$output getInst]
+  set input [$buffer findITerm A]
+  set delay [expr {[rise_arrival $pin $fast_corner] - [rise_arrival [sta::db_to_sta_pin $input] $fast_corner]}]
+  lassign [nearest_tap $iterm [expr {$mean - $macro_clock_lead - $delay}]] net time distance x y
+  if {$net ne [$input getNet]} {
+    $input disconnect
+    $input connect $net
+  }
+  puts [format "cts: %s from %s, %.1f um away, tap at %.1f ps, buffer and wire %.1f ps, registers at %.1f ps" \
+    [get_full_name $pin] [$net getName] $distance $time $delay $mean]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# slew and load limits, then setup at both corners and hold, each kept to the placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+stage_hook repaired
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# macro clock lead over the registers that feed each pin, at every corner
+set reports $::env(REPORTS_DIR)
+set lines {}
+dict for {pin feeders} $macro_feeders {
+  set line [list [get_full_name $pin]]
+  foreach corner $corner_names {
+    set times [lmap name $feeders { rise_arrival [get_pins $name] $corner }]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    lappend line [format "%s %.1f" $corner [expr {$mean - [rise_arrival $pin $corner]}]]
+  }
+  lappend lines [join $line "  "]
+}
+set out [open $reports/cts_macro_clocks.rpt w]
+puts $out [join $lines \n]
+close $out
+report_stage cts $reports
+stage_hook reported
+
+write_stage 6_1_cts
