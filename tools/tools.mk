@@ -78,3 +78,4 @@ $(EQUIV_DIR)/layout/passed: $(LAYOUT_NETLIST) $(BUILD)/stamps/rtl.sum $(EQUIV_JO
 PNR_RUN := $(PNR) -exit
 PNR_PLACE_HOOK := tools/hooks/place_report.tcl
 PNR_CTS_HOOK := tools/hooks/cts_tree.tcl
+PNR_ROUTE_HOOK := tools/hooks/route.tcl
