@@ -63,7 +63,7 @@ check_floorplan: $(PNR_DIR)/2_scan_swap.def $(PNR_DIR)/5_place.def
 	  $(OPENROAD) -no_splash -exit checks/floorplan_targets.tcl
 
 # clock tree to GDS; the router's own commands for these stages come from hooks named in tools/
-.PHONY: cts route eco final gds views
+.PHONY: cts route eco final gds views final_picture pd_signoff
 cts: $(PNR_DIR)/6_1_cts.odb
 route: $(PNR_DIR)/6_2_route.odb
 eco: $(PNR_DIR)/6_3_eco.odb
@@ -83,3 +83,58 @@ endef
 $(PNR_STAMPS)/cts.sum: $(PNR_DIR)/5_place.odb $(FLOW_CORNERS) flow/cts_settings.tcl flow/cts.tcl $(PNR_CTS_HOOK) FORCE ; $(stamp)
 $(PNR_DIR)/6_1_cts.odb: $(PNR_STAMPS)/cts.sum
 	$(call pnr_hooked_stage,cts,$(PNR_CTS_HOOK))
+
+$(PNR_STAMPS)/route.sum: $(PNR_DIR)/6_1_cts.odb $(FLOW_CORNERS) flow/route_settings.tcl flow/route.tcl $(PNR_ROUTE_HOOK) FORCE ; $(stamp)
+$(PNR_DIR)/6_2_route.odb: $(PNR_STAMPS)/route.sum
+	$(call pnr_hooked_stage,route,$(PNR_ROUTE_HOOK))
+
+$(PNR_STAMPS)/eco.sum: $(PNR_DIR)/6_2_route.odb $(FLOW_CORNERS) flow/route_settings.tcl flow/eco.tcl $(PNR_ROUTE_HOOK) FORCE ; $(stamp)
+$(PNR_DIR)/6_3_eco.odb: $(PNR_STAMPS)/eco.sum
+	$(call pnr_hooked_stage,eco,$(PNR_ROUTE_HOOK))
+
+$(PNR_STAMPS)/final.sum: $(PNR_DIR)/6_3_eco.odb $(FLOW_CORNERS) flow/route_settings.tcl flow/finish.tcl $(PNR_ROUTE_HOOK) FORCE ; $(stamp)
+$(PNR_DIR)/6_final.odb: $(PNR_STAMPS)/final.sum
+	$(call pnr_hooked_stage,finish,$(PNR_ROUTE_HOOK))
+$(PNR_DIR)/6_final.v $(PNR_DIR)/6_final.spef: $(PNR_DIR)/6_final.odb ;
+
+# GDS from the final DEF and the kit's cells; the SRAM macros have no layout and stay black boxes
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavour,L SL R,$(KIT_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(KIT_DIR)/lef/fakeregfile_128x64.lef $(KIT_DIR)/lef/fakeram7_64x256.lef
+KIT_GDS := $(foreach flavour,L SL R,$(KIT_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+$(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.def flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$< -rd out_file=$@ -rd top_name=$(TOP) \
+	  -rd tech_file=$(KIT_DIR)/KLayout/asap7.lyt -rd lef_files="$(KIT_LEFS)" -rd gds_files="$(KIT_GDS)" \
+	  -rd black_boxes="fakeram* fakeregfile*" > $(PNR_DIR)/gds.log 2>&1 || { tail -20 $(PNR_DIR)/gds.log; exit 1; }
+	@grep '^gds:' $(PNR_DIR)/gds.log
+
+# hand-off views: LEF abstract, Liberty at each corner in a session of its own, netlist, SPEF and SDC;
+# the views time the ports from an SDC without driving cells, which name the slow library
+VIEWS_DIR := $(PNR_DIR)/views
+VIEW_CORNERS := ss tt ff
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib) $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).spef
+
+$(VIEWS_DIR)/$(TOP)_func.sdc: constraints/$(TOP)_func.sdc constraints/$(TOP)_common.sdc
+	@mkdir -p $(VIEWS_DIR)
+	cp constraints/$(TOP)_common.sdc $(VIEWS_DIR)/
+	sed '/set_driving_cell/d' $< > $@
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.spef $(VIEWS_DIR)/$(TOP)_func.sdc $(FLOW_CORNERS) flow/views.tcl
+	$(FLOW_ENV) SDC=$(VIEWS_DIR)/$(TOP)_func.sdc CORNER=$* VIEWS_DIR=$(VIEWS_DIR) \
+	  $(PNR_RUN) flow/views.tcl > $(VIEWS_DIR)/$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/$*.log; exit 1; }
+
+$(VIEWS_DIR)/$(TOP).v: $(PNR_DIR)/6_final.v
+	cp $< $@
+$(VIEWS_DIR)/$(TOP).spef: $(PNR_DIR)/6_final.spef
+	cp $< $@
+
+# picture of the final layout
+final_picture: $(PNR_REPORTS)/final.png
+$(PNR_REPORTS)/final.png: $(PNR_DIR)/6_final.def flow/picture.tcl
+	TOP=$(TOP) DEF=$< IMAGE=$@ CONGESTION_IMAGE=$(PNR_REPORTS)/final_congestion.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(PNR_DIR)/final_picture.log 2>&1 || { tail -20 $(PNR_DIR)/final_picture.log; exit 1; }
+
+# timing and layout groups of sign-off on the final layout
+PD_SIGNOFF_DIR := $(BUILD)/pd_signoff
+pd_signoff: $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds
+	signoff run signoff/$(TOP).toml --only slack,clocks,electrical,placement,routing --out $(PD_SIGNOFF_DIR)

@@ -1,0 +1,29 @@
+# global route
+set signal_layers M2-M7
+set clock_layers M4-M7
+set layer_adjustment 0.25
+set pin_strip 2.0
+set pin_strip_layers {M4 M5}
+set pin_strip_adjustment 0.5
+set_thread_count 8
+
+# repair on global routes
+set setup_margin 5.0
+set hold_margin 5.0
+set hold_buffer_percent 40
+
+# antennas and detailed route
+set antenna_margin 10
+set route_iterations 64
+
+# extraction
+set extract_options {}
+
+# ECO round on the extracted route
+set eco_setup_margin 0.0
+set eco_hold_margin 0.0
+
+# fill, decap first where it fits
+set filler_masters {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set physical_masters {FILLER* DECAP* TAPCELL*}

@@ -1,0 +1,14 @@
+source flow/corners.tcl
+set corner $::env(CORNER)
+set views $::env(VIEWS_DIR)
+
+# one corner in the session, so each view carries its own corner's delays alone
+read_corner_stage $::env(RESULTS_DIR)/6_final.odb [list $corner]
+read_spef $::env(RESULTS_DIR)/6_final.spef
+write_timing_model -corner $corner -library_name ${design}_$corner $views/${design}_$corner.lib
+
+# abstract and constraints once, with the typical corner
+if {$corner eq $typical_corner} {
+  write_abstract_lef $views/$design.lef
+  write_sdc $views/$design.sdc
+}
