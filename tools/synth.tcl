@@ -51,8 +51,9 @@ read_sdc -read_dir /opt/signoff $sdc
 # clock gates are instantiated for every stage group and must stay as written
 set_dont_touch [get_cells -hierarchical *u_icg]
 
-# 5% more late derate than layout, for what placement and the clock tree take
-set_layout_estimate -figures {derate 0.05}
+# 10% more late derate than layout, for what placement, the clock tree and routing take; at 5%
+# the three-round lane stages were built with no slack to spare and placement ate their margin
+set_layout_estimate -figures {derate 0.10}
 
 synthesize -effort high -stages $out_dir/stages
 write_netlist -flat -paths $out_dir/$top.v
