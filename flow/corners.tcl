@@ -159,3 +159,35 @@ proc report_stage {stage reports {extra {}}} {
   }
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.rpt
 }
+
+# The macros' pins stand at the least pitch along one edge, and every pin needs its via there:
+# the global route leaves room on the pin layers beside that edge.
+proc reserve_macro_pin_edges {strip layers adjustment} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend xs [expr {double($x) / $dbu}]
+      lappend ys [expr {double($y) / $dbu}]
+    }
+    set region [list [expr {[tcl::mathfunc::min {*}$xs] - $strip}] [tcl::mathfunc::min {*}$ys] \
+      [expr {[tcl::mathfunc::max {*}$xs] + $strip}] [tcl::mathfunc::max {*}$ys]]
+    foreach layer $layers {
+      set_global_routing_region_adjustment $region -layer $layer -adjustment $adjustment
+    }
+  }
+}
+
+# extracted wires for the reports and later steps, written and read back
+proc extract_and_read {spef options} {
+  global platform
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$options
+  write_spef $spef
+  read_spef $spef
+}

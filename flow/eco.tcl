@@ -9,6 +9,8 @@ foreach corner $corner_names { read_spef -corner $corner $::env(RESULTS_DIR)/6_2
 
 # last setup, hold and slew misses, placed and routed incrementally
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+reserve_macro_pin_edges $pin_strip $pin_strip_layers $pin_strip_adjustment
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
@@ -20,8 +22,6 @@ stage_hook routed
 set violations [drt::detailed_route_num_drvs]
 write_stage 6_3_eco
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extract_options
-write_spef $::env(RESULTS_DIR)/6_3_eco.spef
+extract_and_read $::env(RESULTS_DIR)/6_3_eco.spef $extract_options
 report_stage eco $reports [list router_violations $violations]
 stage_hook reported

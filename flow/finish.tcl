@@ -20,8 +20,6 @@ close $report
 # final layout, netlist without physical cells, and extracted wires
 write_stage 6_final
 write_verilog -remove_cells $physical_masters $results/6_final.v
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extract_options
-write_spef $results/6_final.spef
+extract_and_read $results/6_final.spef $extract_options
 report_stage final $reports [list drc_markers $markers]
 stage_hook reported

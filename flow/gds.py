@@ -1,4 +1,6 @@
+import fnmatch
 import sys
+
 import pya
 
 # arguments from klayout -rd: def, out, top, lyt, lefs and gds (space separated), black_boxes (patterns)
@@ -20,7 +22,7 @@ for gds in gds_files.split():
 missing = []
 for index in top.called_cells():
     cell = design.cell(index)
-    if cell.is_empty() and not any(pya.GlobPattern(pattern).match(cell.name) for pattern in black_boxes.split()):
+    if cell.is_empty() and not any(fnmatch.fnmatch(cell.name, pattern) for pattern in black_boxes.split()):
         missing.append(cell.name)
 if missing:
     print("gds: cells without layout: " + " ".join(sorted(missing)))

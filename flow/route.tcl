@@ -7,27 +7,7 @@ set reports $::env(REPORTS_DIR)
 # global route, then timing on its wires
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
-
-# The macros' pins stand at the least pitch along one edge, and every pin needs its via
-# there: the global route leaves room on the pin layers beside that edge.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set xs {}
-  set ys {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
-    lassign [$iterm getAvgXY] found x y
-    lappend xs [expr {double($x) / $dbu}]
-    lappend ys [expr {double($y) / $dbu}]
-  }
-  set region [list [expr {[tcl::mathfunc::min {*}$xs] - $pin_strip}] [tcl::mathfunc::min {*}$ys] \
-    [expr {[tcl::mathfunc::max {*}$xs] + $pin_strip}] [tcl::mathfunc::max {*}$ys]]
-  foreach layer $pin_strip_layers {
-    set_global_routing_region_adjustment $region -layer $layer -adjustment $pin_strip_adjustment
-  }
-}
+reserve_macro_pin_edges $pin_strip $pin_strip_layers $pin_strip_adjustment
 global_route -congestion_report_file $reports/route_congestion.rpt
 estimate_parasitics -global_routing
 report_stage global_route $reports
@@ -59,8 +39,6 @@ write_stage 6_2_route
 
 # timing on extracted wires of the routed design, written after the database because
 # extraction drops the router's patches
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extract_options
-write_spef $::env(RESULTS_DIR)/6_2_route.spef
+extract_and_read $::env(RESULTS_DIR)/6_2_route.spef $extract_options
 report_stage route $reports [list router_violations $violations]
 stage_hook reported

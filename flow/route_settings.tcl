@@ -23,7 +23,9 @@ set extract_options {}
 set eco_setup_margin 0.0
 set eco_hold_margin 0.0
 
-# fill, decap first where it fits
-set filler_masters {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# fill, decap first where it fits; each threshold flavour fills beside its own cells
+set filler_masters {}
+foreach flavour {L SL R} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend filler_masters ${cell}_ASAP7_75t_$flavour }
+}
 set physical_masters {FILLER* DECAP* TAPCELL*}
