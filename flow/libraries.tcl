@@ -18,7 +18,9 @@ set tap_master TAPCELL_ASAP7_75t_L
 set tie_high_pin TIEHIx1_ASAP7_75t_L/H
 set tie_low_pin TIELOx1_ASAP7_75t_L/L
 set port_buffer_master BUFx2_ASAP7_75t_L
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* ICG* SDFL*}
+# RVT is read only for the port drivers that the constraints name; repair that swapped cells to it
+# left half the placed cells slow and the placed slack unsteady
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* ICG* SDFL* *_ASAP7_75t_R}
 
 # one figure for every stage, so that runs repeat exactly
 set_thread_count 6
