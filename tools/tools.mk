@@ -79,3 +79,8 @@ PNR_RUN := $(PNR) -exit
 PNR_PLACE_HOOK := tools/hooks/place_report.tcl
 PNR_CTS_HOOK := tools/hooks/cts_tree.tcl
 PNR_ROUTE_HOOK := tools/hooks/route.tcl
+
+# gate-level runs of the project's own checks: four states from an unknown start, timing off
+GATE_SIM_THREADS ?= 3
+# $(call gate_sim,TOP,FILES,PLUSARGS)
+gate_sim = $(SIM) sim -nospecify --threads $(GATE_SIM_THREADS) --seed 1 --top $(1) $(2) $(3)
