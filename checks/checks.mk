@@ -1,0 +1,73 @@
+# targets of the specification that the sign-off command does not measure
+CHECKS_DIR := $(BUILD)/checks
+OWN_CHECKS := check_clock_tree check_slvt_share check_scan_flush check_reset_xcheck
+
+# Each check judges the final layout or netlist, or the latest stage until the flow has made
+# one, and prints which it read. A layout or netlist can be named instead.
+CLOCK_DEF ?=
+SLVT_DEF ?=
+CHECK_NETLIST ?=
+SCAN_REPORT ?= $(PNR_DIR)/4_scan_stitch.log
+check_netlist = $(or $(CHECK_NETLIST),$$(ls $(PNR_DIR)/6_final.v 2>/dev/null || echo $(PNR_DIR)/$(TOP).v))
+
+.PHONY: own-checks $(OWN_CHECKS)
+
+# every check runs, and any miss fails the group
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	done; \
+	echo "own checks failed:$${failed:- none}"; \
+	test -z "$$failed"
+
+# insertion delay, skew and port registers at every corner in both modes
+check_clock_tree:
+	TOP=$(TOP) RESULTS_DIR=$(PNR_DIR) CLOCK_DEF=$(CLOCK_DEF) CLOCK_RESULTS=$(CHECKS_DIR)/clock_tree \
+	  SIGNOFF_PARASITICS=$(BUILD)/signoff/$(TOP)/parasitics TIMER=$(OPENROAD) \
+	  $(OPENROAD) -no_splash -exit checks/clock_tree.tcl
+
+# SLVT share of the instances
+check_slvt_share:
+	TOP=$(TOP) RESULTS_DIR=$(PNR_DIR) SLVT_DEF=$(SLVT_DEF) $(OPENROAD) -no_splash -exit checks/slvt_share.tcl
+
+# The kit ships models of its R flavour only, so the L and SL flavours are made from them by
+# name. Their functions are the same in every flavour.
+KIT_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_MODELS := $(wildcard $(KIT_MODEL_DIR)/asap7sc7p5t_*_RVT_TT_*.v)
+CELL_MODELS := $(CHECKS_DIR)/cells/asap7_cells.v
+MACRO_MODELS := macros/fakeregfile_128x64.sv macros/fakeram7_64x256.sv
+
+$(CELL_MODELS): $(KIT_MODELS) $(KIT_MODEL_DIR)/empty.v
+	@test -n "$(KIT_MODELS)" || { echo "no cell models in $(KIT_MODEL_DIR)"; exit 1; }
+	@mkdir -p $(dir $@)
+	for flavour in R L SL; do \
+	  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $^; \
+	done > $@.new
+	mv $@.new $@
+
+# a pattern through every chain in shift mode, against the stitch's chain lengths
+check_scan_flush: $(CELL_MODELS)
+	@mkdir -p $(CHECKS_DIR)/scan_flush
+	sed -n 's/^scan stitch: chain \([0-9]*\) of \([0-9]*\) flops$$/\1 \2/p' $(SCAN_REPORT) > $(CHECKS_DIR)/scan_flush/lengths.txt
+	@netlist=$(check_netlist); echo "scan flush: netlist $$netlist, chains from $(SCAN_REPORT)"; \
+	test -f $$netlist || { echo "scan flush: FAIL no netlist"; exit 1; }; \
+	$(call gate_sim,scan_flush,$(CELL_MODELS) $(MACRO_MODELS) $$netlist checks/scan_flush.sv,+lengths=$(CHECKS_DIR)/scan_flush/lengths.txt) \
+	  > $(CHECKS_DIR)/scan_flush/run.log 2>&1; status=$$?; \
+	grep '^scan flush:' $(CHECKS_DIR)/scan_flush/run.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^scan flush: [0-9]* passed, 0 failed$$' $(CHECKS_DIR)/scan_flush/run.log; then \
+	  grep -v '^scan flush:' $(CHECKS_DIR)/scan_flush/run.log | tail -5; echo "scan flush: FAIL"; exit 1; \
+	fi
+
+# control outputs after both resets at their minimum lengths, from an unknown start
+check_reset_xcheck: $(CELL_MODELS)
+	@mkdir -p $(CHECKS_DIR)/reset_xcheck
+	@netlist=$(check_netlist); echo "reset xcheck: netlist $$netlist"; \
+	test -f $$netlist || { echo "reset xcheck: FAIL no netlist"; exit 1; }; \
+	$(call gate_sim,reset_xcheck,$(CELL_MODELS) $(MACRO_MODELS) $$netlist checks/reset_xcheck.sv,) \
+	  > $(CHECKS_DIR)/reset_xcheck/run.log 2>&1; status=$$?; \
+	grep '^reset xcheck:' $(CHECKS_DIR)/reset_xcheck/run.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^reset xcheck: 0 unknown samples' $(CHECKS_DIR)/reset_xcheck/run.log; then \
+	  grep -v '^reset xcheck:' $(CHECKS_DIR)/reset_xcheck/run.log | tail -5; echo "reset xcheck: FAIL"; exit 1; \
+	fi
