@@ -20,6 +20,7 @@ endef
 $(BUILD)/stamps/rtl.sum: design.json $(RTL_FILES) FORCE ; $(stamp)
 
 include flow/flow.mk
+include checks/checks.mk
 
 # reference model's own tests
 model-test:
@@ -46,3 +47,11 @@ ci:
 	echo "ci missed:$${missed:- none}"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# the whole sign-off: every stage to GDS and the views, the sign-off command, then the project's own
+# checks of the targets that the command does not measure
+SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)
+signoff: gds views final_picture
+	signoff run signoff/$(TOP).toml -j 4 --out $(SIGNOFF_DIR); status=$$?; \
+	$(MAKE) --no-print-directory own-checks check_floorplan || status=1; \
+	exit $$status

@@ -22,24 +22,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.941, "target_ns": 0.941},
-    {"port": "apb_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "apb_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "velvetleaf_ime_tb",
-    "files": ["macros/fakeregfile_128x64.sv", "macros/fakeram7_64x256.sv", "tb/velvetleaf_ime_tb.sv"],
+    "files": [
+      "macros/fakeregfile_128x64.sv",
+      "macros/fakeram7_64x256.sv",
+      "tb/velvetleaf_ime_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=vectors"]
+    "plusargs": [
+      "+test=vectors",
+      "+test=registers",
+      "+test=traffic +seed=1",
+      "+test=traffic +seed=2",
+      "+test=workload",
+      "+test=errors",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=resets +seed=3",
+      "+test=stale +seed=1",
+      "+test=stale +seed=2"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/mantis.py",
-  "macros": ["fakeregfile_128x64", "fakeram7_64x256"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/velvetleaf_ime_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/velvetleaf_ime_flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
