@@ -26,10 +26,10 @@ include checks/checks.mk
 model-test:
 	python3 -m unittest discover -s model -v
 
-# sign-off's function group on the sources (bench and mutants)
+# sign-off's function group on the sources: bench, mutants and coverage
 CI_DIR := $(BUILD)/ci
 function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(CI_DIR)/function
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage -j 8 --out $(CI_DIR)/function
 
 # constraints and taps on the placed layout
 early: $(PNR_DIR)/5_place.def
