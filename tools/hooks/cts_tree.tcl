@@ -3,6 +3,8 @@ switch $hook_point {
     # every later step times as sign-off will, and repairs look further
     set_signoff_aim
     set_effort high
+    # repairs keep a buffer at each port, which sign-off's port check asks for
+    set_opt_config -keep_port_buffers 1
   }
   tree {
     # the tree spends no skew on timing; the builder keeps part of the limit back for routing
@@ -13,6 +15,6 @@ switch $hook_point {
     repair_clock_tree -max_slew $clock_slew_aim -no_timing -judge_by skew
   }
   reported {
-    report_failing_paths -format tsv -slack_max 0 -max_count 40 -file $::env(REPORTS_DIR)/cts_failing.tsv
+    report_failing_paths -format tsv -slack_max 0 -max_count 40 -file $::env(REPORTS_DIR)/${::reported_stage}_failing.tsv
   }
 }
