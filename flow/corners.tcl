@@ -104,6 +104,7 @@ proc rise_slew {pin corner} {
 # the stage's figures, one per line, with the clock at every corner
 proc report_stage {stage reports {extra {}}} {
   global corner_names slow_corner fast_corner typical_corner
+  set ::reported_stage $stage
   set lines {}
   set ps 1e12
   foreach {label corner side} [list setup $slow_corner max hold $fast_corner min setup_fast $fast_corner max hold_slow $slow_corner min] {

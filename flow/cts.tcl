@@ -17,6 +17,30 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Every switching input meets buffers or registers alone, and every output is driven by one,
+# as sign-off asks; clocks and tied ports are left as they are.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk apb_clk}} continue
+  set terms [$net getITerms]
+  if {[llength $terms] == 0 || [llength [$net getBTerms]] > 1} continue
+  set logic 0
+  foreach iterm $terms {
+    if {[$bterm getIoType] eq "OUTPUT" && ![$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {![$master isSequential] && ![regexp $port_buffer_pattern [$master getName]]} { set logic 1 }
+  }
+  if {!$logic} continue
+  set port [get_ports [$bterm getName]]
+  set name port_[regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
+  if {[$bterm getIoType] eq "INPUT"} {
+    insert_buffer -net [get_nets -of_objects $port] -buffer_cell $port_buffer_master -buffer_name $name -net_name $name
+  } else {
+    insert_buffer -load_pins $port -buffer_cell $port_buffer_master -buffer_name $name -net_name $name
+  }
+  puts "cts: buffer at port [$bterm getName]"
+}
+
 # Each clock gate moves to the middle of the registers that it drives, so that its weak output
 # needs no long wire before the tree of its branch begins.
 foreach inst [$block getInsts] {
@@ -48,6 +72,19 @@ clock_tree_synthesis {*}$cts_options
 # port budgets now count from the registers' mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+estimate_parasitics -placement
+
+# A clock gate that drives the roots of a large branch is sized up until its edge is sharp, so
+# that the branch does not come late.
+foreach inst [$block getInsts] {
+  if {![string match $clock_gate_pattern [[$inst getMaster] getName]]} continue
+  set output [sta::db_to_sta_pin [$inst findITerm $clock_gate_output]]
+  foreach size $clock_gate_sizes {
+    if {[rise_slew $output $slow_corner] <= $clock_gate_slew} break
+    $inst swapMaster [[ord::get_db] findMaster $size]
+  }
+}
+detailed_placement
 estimate_parasitics -placement
 
 # arrival of a clock pin's rising edge at one corner, midway between early and late

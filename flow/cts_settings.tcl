@@ -1,3 +1,6 @@
+# ports
+set port_buffer_pattern {^(BUF|INV)}
+
 # clock tree
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
@@ -8,6 +11,8 @@ set clock_skew_limit 30
 set clock_slew_aim 45
 set clock_gate_pattern ICG*
 set clock_gate_output GCLK
+set clock_gate_sizes {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+set clock_gate_slew 50.0
 
 # macro clock pins, each with the inputs that it samples
 set macro_clock_inputs {

@@ -18,7 +18,7 @@ repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buff
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
-stage_hook routed
+stage_hook eco_routed
 set violations [drt::detailed_route_num_drvs]
 write_stage 6_3_eco
 

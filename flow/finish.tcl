@@ -21,5 +21,5 @@ close $report
 write_stage 6_final
 write_verilog -remove_cells $physical_masters $results/6_final.v
 extract_and_read $results/6_final.spef $extract_options
-report_stage final $reports [list drc_markers $markers]
+report_stage finish $reports [list drc_markers $markers]
 stage_hook reported

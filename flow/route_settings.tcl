@@ -2,9 +2,9 @@
 set signal_layers M2-M7
 set clock_layers M4-M7
 set layer_adjustment 0.25
-set pin_strip 2.0
-set pin_strip_layers {M4 M5}
-set pin_strip_adjustment 0.5
+set pin_strip 3.0
+set pin_strip_layers {M3 M4 M5}
+set pin_strip_adjustment 0.7
 set_thread_count 8
 
 # repair on global routes
