@@ -1218,10 +1218,20 @@ module velvetleaf_ime_tb;
     inject(tag, record, 1, 1'b0, 1'b1, cycle + delay + 1);
   endtask
 
+  // a line back by a planned offset, then stray beats at the first reads that see its mask write
+  task automatic early_line(int tag, int kid, int last_offset);
+    int record = pick_record(kid);
+    int accept_edge;
+    directed_line(tag, kid, record, last_offset - 1, last_offset, 1'b0, 1'b0);
+    accept_edge = tag_request[tag].accept_edge;
+    inject(tag, record, 0, 1'b0, 1'b1, accept_edge + MASK_WRITE_OFFSET);
+    inject(tag, record, 1, 1'b0, 1'b1, accept_edge + MASK_WRITE_OFFSET + 1);
+    wait_idle(200);
+  endtask
+
   // error beats
   task automatic test_errors();
     int kids [$] = '{0, 1, 2};
-    int last_offsets [$] = '{-1, 0, 3, 7};
     int record;
     start_up();
     program_kids(kids, COMMIT_EXACT);
@@ -1242,14 +1252,8 @@ module velvetleaf_ime_tb;
       wait_idle(200);
     end
 
-    // last beat before the mask write
-    foreach (last_offsets[i]) begin
-      record = pick_record(2);
-      directed_line(32 + i, 2, record, -100, last_offsets[i], 1'b0, 1'b0);
-      wait_idle(200);
-      stray_beats(32 + i, record, 4);
-      wait_idle(200);
-    end
+    // last beat from before the key read to the mask write, odd offsets in tag bank 1
+    for (int offset = -1; offset <= 8; offset++) early_line(64 + offset + (offset % 2 != 0 ? 128 : 0), 2, offset);
     record = pick_record(0);
     directed_line(38, 0, record, 1, 3, 1'b0, 1'b0);
     wait_idle(200);
