@@ -4,6 +4,32 @@ source flow/cts_settings.tcl
 stage_hook read
 set block [ord::get_db_block]
 
+# The macros' pins are one track wide at their edge, with the macro's own M4 supply pins just
+# inside. Where an M5 track crosses a pin near its outer side, the router drops the via there
+# and its landing comes too close to those supply pins. Each macro moves by under half a track,
+# so that a track crosses its pins a little inside their middle.
+set pin_tracks [$block findTrackGrid [[ord::get_db_tech] findLayer $macro_pin_via_layer]]
+set track_x [$pin_tracks getGridX]
+set track_pitch [expr {[lindex $track_x 1] - [lindex $track_x 0]}]
+set inset [expr {round($macro_pin_track_inset * [$block getDbUnitsPerMicron])}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL"} break
+  }
+  set pin [$iterm getBBox]
+  set body [$inst getBBox]
+  set inward [expr {([$pin xMin] + [$pin xMax]) < ([$body xMin] + [$body xMax]) ? 1 : -1}]
+  set aim [expr {([$pin xMin] + [$pin xMax]) / 2 + $inward * $inset}]
+  set offset [expr {($aim - [lindex $track_x 0]) % $track_pitch}]
+  set shift [expr {$offset <= $track_pitch / 2 ? -$offset : $track_pitch - $offset}]
+  lassign [$inst getLocation] x y
+  set status [$inst getPlacementStatus]
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x + $shift}] $y
+  $inst setPlacementStatus $status
+}
+
 # The macros' clock pins leave the clock net, so that the tree balances the registers alone and
 # the pins can be hung on it early afterwards.
 set macro_clock_pins {}
