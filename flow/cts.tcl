@@ -6,12 +6,24 @@ set block [ord::get_db_block]
 
 # The macros' pins are one track wide at their edge, with the macro's own M4 supply pins just
 # inside. Where an M5 track crosses a pin near its outer side, the router drops the via there
-# and its landing comes too close to those supply pins. Each macro moves by under half a track,
-# so that a track crosses its pins a little inside their middle.
+# and its landing comes too close to those supply pins, and an M5 strap next to the pins leaves
+# their vias no tracks to fan out on. Each macro moves by the least whole number of tracks and
+# a part of one that puts a track a little inside the middle of its pins and keeps the straps
+# clear of them.
+set dbu [$block getDbUnitsPerMicron]
 set pin_tracks [$block findTrackGrid [[ord::get_db_tech] findLayer $macro_pin_via_layer]]
 set track_x [$pin_tracks getGridX]
 set track_pitch [expr {[lindex $track_x 1] - [lindex $track_x 0]}]
-set inset [expr {round($macro_pin_track_inset * [$block getDbUnitsPerMicron])}]
+set inset [expr {round($macro_pin_track_inset * $dbu)}]
+set clearance [expr {round($macro_pin_strap_clearance * $dbu)}]
+set straps {}
+foreach net {VDD VSS} {
+  foreach wire [[$block findNet $net] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq $macro_pin_via_layer} { lappend straps [list [$box xMin] [$box xMax]] }
+    }
+  }
+}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
@@ -19,15 +31,29 @@ foreach inst [$block getInsts] {
   }
   set pin [$iterm getBBox]
   set body [$inst getBBox]
-  set inward [expr {([$pin xMin] + [$pin xMax]) < ([$body xMin] + [$body xMax]) ? 1 : -1}]
-  set aim [expr {([$pin xMin] + [$pin xMax]) / 2 + $inward * $inset}]
-  set offset [expr {($aim - [lindex $track_x 0]) % $track_pitch}]
-  set shift [expr {$offset <= $track_pitch / 2 ? -$offset : $track_pitch - $offset}]
+  set centre [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set inward [expr {2 * $centre < [$body xMin] + [$body xMax] ? 1 : -1}]
+  set offset [expr {($centre + $inward * $inset - [lindex $track_x 0]) % $track_pitch}]
+  set base [expr {$offset <= $track_pitch / 2 ? -$offset : $track_pitch - $offset}]
+  set shift $base
+  for {set step 0} {$step <= $macro_pin_track_steps} {incr step} {
+    set found ""
+    foreach candidate [list [expr {$base + $step * $track_pitch}] [expr {$base - $step * $track_pitch}]] {
+      set clear 1
+      foreach strap $straps {
+        lassign $strap x0 x1
+        if {$centre + $candidate > $x0 - $clearance && $centre + $candidate < $x1 + $clearance} { set clear 0 }
+      }
+      if {$clear} { set found $candidate; break }
+    }
+    if {$found ne ""} { set shift $found; break }
+  }
   lassign [$inst getLocation] x y
   set status [$inst getPlacementStatus]
   $inst setPlacementStatus PLACED
   $inst setLocation [expr {$x + $shift}] $y
   $inst setPlacementStatus $status
+  puts [format "cts: %s moves %.3f um" [$inst getName] [expr {double($shift) / $dbu}]]
 }
 
 # The macros' clock pins leave the clock net, so that the tree balances the registers alone and
