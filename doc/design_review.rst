@@ -4,7 +4,9 @@ Velvetleaf-IME design review
 The plan was reviewed against the requirements and the locked limits before
 design work. Each row is a fault shown by a concrete case, with the change
 that the plan took and the testbench run or sign-off check that covers it.
-R10 and R11 came from a second pass over the corrected plan.
+R10 and R11 came from a second pass over the corrected plan. R12 to R16 came
+from later work and from a review of the changed plan. R12 was found while
+the tag state was written and R13 at the trial placement.
 
 .. list-table::
    :header-rows: 1
@@ -129,3 +131,47 @@ R10 and R11 came from a second pass over the corrected plan.
        delay of a flop at FF. The cost is taken from the input paths' setup slack.
      - setup and hold at the macro inputs at SS and FF after clock tree
        synthesis, the project's clock script for the offset
+   * - R12
+     - After an early return, the last beat's clear came before the request's
+       E10 set, so the flag stayed set with no line outstanding. A later stray
+       beat of the tag then left with ``fab_rsp_err`` = 0 and wrong data.
+     - minor
+     - A shadow of the requests between E2 and E10 drops the E10 set when a
+       last beat of the tag was read since the request's E2.
+     - errors run, with the last beat at every offset from one cycle before
+       the key read to the mask write in both tag banks, and stray beats
+       after it
+   * - R13
+     - The trial placement had 6,337 core flops, which needed 423 flops per
+       chain in 15 core chains against the limit of 400.
+     - serious
+     - The block has 20 scan chains, 19 in the core domain and one in the
+       APB domain.
+     - the floorplan check of chain lengths, the scan flush through every
+       chain
+   * - R14
+     - The macros' clock lead is made of cell delay, so a lead of about 40 ps
+       at SS shrinks to 20 to 25 ps at FF. Hold at a macro input at FF then
+       needs 38 to 43 ps against about 24 ps from a flop, on up to 744
+       inputs.
+     - minor
+     - The tree hangs the macro clock pins earlier than planned. The
+       project's clock script measured leads of 63 to 75 ps at SS and 34 to
+       41 ps at FF on the routed layout. Hold repair at FF pads the paths
+       that are still short, and hold is met at FF after repair.
+     - sign-off slack (hold at FF), the project's clock script, which reports
+       the offset
+   * - R15
+     - The shadow must also cover a last beat read at the request's own E2
+       edge, while the request is still in its E1 register.
+     - minor
+     - Already handled by the design, because the shadow's first stage
+       compares the request entering E2. The specification's wording is
+       tightened.
+     - errors run, last beat at offset 0
+   * - R16
+     - After the key-pipe copies the cell budget no longer added up. The key
+       pipe had 1,760 flops against 1,500 logic cells.
+     - minor
+     - The budget is restated per unit from the trial synthesis.
+     - the synthesis cell report, sign-off's size check
