@@ -321,7 +321,7 @@ the controller has taken the request yet.
      - n + 9
      - M written to the mask macro at the tag. The tag's valid flag is set if
        the slot-valid bit sampled at E2 was set and no last beat of the tag
-       has been read since E2.
+       has been read at or after the request's E2 edge.
 
 A return read at edge ``n + 10`` or later sees the new mask, keys and flag.
 That is a beat sampled at the south pins at edge ``n + 9`` or later. The
@@ -334,10 +334,15 @@ Tag state
 
 The tag-valid flag of a tag is cleared at E2 of its request, set at E10 of the
 request if the slot was valid at E2, and cleared at E2 of the line's last
-beat. When a clear and a set of one tag fall on one edge, the clear wins. The
-set is also dropped if a last beat of the tag was read at the request's E2 or
-later, because that line has then already left early. A shadow of the requests
-between E2 and E10 keeps each one's tag and marks it when such a beat is read.
+beat. When a clear and a set of one tag fall on one edge, the clear wins.
+
+The set is also dropped if a last beat of the tag was read at the request's
+own E2 edge or later, because that line has then already left early. A shadow
+of the requests between E2 and E10 holds each request's tag and marks the
+request when a last beat of that tag is read. Its first stage compares the
+request entering E2, which is still in its E1 register, so a last beat read at
+that same edge is caught too.
+
 A beat whose flag is clear at its E2 leaves with ``fab_rsp_err`` = 1 and zero
 data. This covers a beat that arrives before its mask is written, a beat of an
 unknown or finished tag, a line of an invalid slot, and any beat after a core
@@ -569,9 +574,9 @@ Size
 ~~~~
 
 The die is a rectangle of aspect 2:1 with the long edges north and south. The
-core is sized from the synthesized and scan-inserted area at 53% starting
-utilization, counting cells and macros. With the plan's estimates the figures
-are these. The trial synthesis fixes them.
+core is sized from the scan-inserted area of cells and macros at 53% starting
+utilization. The figures below come from the floorplan of the trial synthesis
+at commit 09ba7da.
 
 .. list-table::
    :header-rows: 1
@@ -579,17 +584,16 @@ are these. The trial synthesis fixes them.
 
    * - item
      - value
-   * - standard-cell area (estimate)
-     - 6,500 um2
+   * - standard-cell area after the scan swap (5,610.9 um2 as synthesized)
+     - 6,123.0 um2
    * - macro area (1 x 1,556.1 + 6 x 280.9)
-     - 3,242 um2
-   * - core area at 53%
-     - 18,381 um2
-   * - core (355 rows of 0.27 um, 3,550 sites of 0.054 um, estimate)
-     - 191.70 x 95.85 um, 53.0%
-   * - die (core inset 2.16 um east and west, 1.08 um north and south,
-       estimate)
-     - 196.02 x 98.01 um
+     - 3,241.5 um2
+   * - cells and macros
+     - 9,364.5 um2
+   * - core (348 rows of 0.27 um, 3,480 sites of 0.054 um)
+     - 187.920 x 93.960 um, 53.04%
+   * - die (core inset 2.16 um east and west, 1.08 um north and south)
+     - 192.240 x 96.120 um
 
 The inset keeps both rectangles at 2:1 and leaves room for the pins outside
 the core's straps.
@@ -601,10 +605,10 @@ Data flows from south to north in each lane. The four lanes are columns of
 the full core height, lanes 0 and 1 on the west and lanes 2 and 3 on the
 east. Between them the spine holds the seven macros and the shared logic.
 Each lane has E1 at the south edge, E10 at the north edge and its stages in
-order between them. The column widths follow the cell area by unit from the
-trial synthesis. The plan's estimate is 1,088 um2 of cells per lane, which at
-53% gives a column 21.4 um wide and leaves the spine 106.1 um wide, at 53%
-with the macros.
+order between them. Each column is as wide as its own cells need at 53%,
+about 875 um2 after the scan swap. The floorplan makes lanes 0, 2 and 3
+17.604 um wide and lane 1 17.550 um wide, which leaves the spine 117.558 um
+wide.
 
 ::
 
@@ -618,8 +622,9 @@ with the macros.
            +-----------+-----------+-----------------------+-----------+-----------+
     south:  lane 0 rsp | lane 1 rsp | req out, clk, rst_n   | lane 2 rsp | lane 3 rsp
 
-The spine is laid out as follows, with x from its west edge and y from the
-core's south edge. All figures are estimates that move with the core size.
+The spine is laid out as follows. Coordinates are in um from the die's lower
+left corner, as the floorplan places them. The core spans x 2.160 to 190.080
+and y 1.080 to 95.040, and the spine x 37.314 to 154.872.
 
 .. list-table::
    :header-rows: 1
@@ -629,42 +634,85 @@ core's south edge. All figures are estimates that move with the core size.
      - place
      - contents
    * - south strip
-     - y 0 to 6
+     - y 1.080 to 7.104
      - E1 registers of the return control bits, south request registers,
-       clock entry, reset synchronizer
+       clock entry, reset synchronizer. Its top 2 um is the macros' keep-out.
    * - tag-state row
-     - y 6.0 to 39.6, x 11.95 to 94.11
+     - x 55.026 to 137.186, y 7.104 to 40.704
      - three facing pairs, k0, mask and k1 from west to east. In each pair
        the bank 0 macro is on the west in orientation MY (pins on its east
        edge) and the bank 1 macro on the east in R0 (pins on its west edge).
        The 8 um channel between them holds that field's bank select, E3
        register, write data and address registers. The pairs are 4 um apart.
    * - key table
-     - y 45.05 to 91.85, x 58.85 to 92.10, R0
+     - x 101.898 to 135.148, y 46.176 to 92.976, R0
      - pins on its west edge, facing the mask pipeline
    * - mask pipeline and configuration
-     - x 11.95 to 56.85, y 41.6 to 95.85
+     - x 55.026 to 99.898, y 42.704 to 95.040
      - mask pipeline, ``ime_cfg``, commit scheduling
    * - side strips
-     - x 0 to 11.95 and 94.11 to 106.1, full height
+     - x 37.314 to 55.026 and 137.186 to 154.872, full height
      - each lane pair's copy of the key-pipe band registers, at the height of
        the lane stages that they feed, pair 0 (lanes 0 and 1) west and pair 1
-       (lanes 2 and 3) east. The copy is held to a column against the lanes,
-       as wide as its cells need at 53%, and the rest of each strip holds
-       spine logic.
-   * - north strip
-     - y 91.85 to 95.85
-     - north request input registers, north return control registers
+       (lanes 2 and 3) east. The copy is held to a column 3.834 um wide
+       against the lanes (x 37.314 to 41.148 and 151.038 to 154.872), as
+       wide as its cells need at 53%, and the rest of each strip holds spine
+       logic.
 
-Each macro has a 2 um keep-out for cells. The 5.45 um between the tag-state
+The north request input registers and the north return control registers
+have no strip of their own, because the key table's keep-out ends 0.064 um
+short of the core's north edge. The placement puts them in the spine west of
+the key table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - x
+     - y
+     - orientation
+   * - k0, bank 0
+     - 55.026 to 63.386
+     - 7.104 to 40.704
+     - MY
+   * - k0, bank 1
+     - 71.386 to 79.746
+     - 7.104 to 40.704
+     - R0
+   * - mask, bank 0
+     - 83.746 to 92.106
+     - 7.104 to 40.704
+     - MY
+   * - mask, bank 1
+     - 100.106 to 108.466
+     - 7.104 to 40.704
+     - R0
+   * - k1, bank 0
+     - 112.466 to 120.826
+     - 7.104 to 40.704
+     - MY
+   * - k1, bank 1
+     - 128.826 to 137.186
+     - 7.104 to 40.704
+     - R0
+   * - key table
+     - 101.898 to 135.148
+     - 46.176 to 92.976
+     - R0
+
+The clock tree stage later moves each macro in x by less than half a micron,
+so that the M5 tracks and straps meet its pins cleanly.
+
+Each macro has a 2 um keep-out for cells. The 5.472 um between the tag-state
 row and the key table is mainly a routing channel. The macros obstruct M1 to
 M4 only, so signals cross them on M5 to M7. Each lane pair has its own
 key-pipe bands beside it, so a band drives its key only to its two lanes and
 never across the spine.
 
-The APB slave sits at the west edge of lane 0's column next to its pins, and
-the crossing's buses run east to ``ime_cfg`` in the spine. The scan ports sit
-on the east edge.
+The APB slave is not held to a region. It is placed between its pins on the
+west edge and ``ime_cfg``, partly in lane 0's column and partly in the west
+side strip, and the crossing's buses run east to ``ime_cfg`` in the spine.
+The scan ports sit on the east edge.
 
 Pins
 ~~~~
@@ -694,7 +742,7 @@ The pin order is matched. Every south pin whose name with ``fab_`` in place of
 plaintext bit ``fab_rsp_data[i]`` leaves the north edge above its return bit
 ``mc_rsp_data[i]``, and each request bit leaves the south edge below the
 place where it entered the north edge. Bit indices rise from west to east on
-both edges. Lane l's 64 data bits lie in its column (about 0.33 um apart),
+both edges. Lane l's 64 data bits lie in its column (about 0.28 um apart),
 and the request and return control pins lie in the spine. ``clk`` is at the
 centre of the south edge, with ``rst_n`` and ``mc_rsp_ready`` beside it.
 Signals use M1 to M7 only.
@@ -714,11 +762,11 @@ Power grid
      - follow-pin rails on each row
    * - M5
      - vertical
-     - straps, VDD and VSS each at a 5.4 um pitch (planned). They also join
-       the macros' M4 supply pins.
+     - straps, VDD and VSS each at a 5.4 um pitch. They also join the
+       macros' M4 supply pins.
    * - M6
      - horizontal
-     - straps, VDD and VSS each at a 5.4 um pitch (planned)
+     - straps, VDD and VSS each at a 5.4 um pitch
    * - M7
      - vertical
      - straps of the full core height, VDD and VSS each at a 10.0 um pitch,
@@ -728,8 +776,9 @@ Power grid
      - the chip's grid. The chip's M8 straps cross the block's M7 straps at a
        10 um pitch or finer.
 
-The M5 and M6 pitches are set by the first IR run. Sign-off feeds the grid at
-the M7 pins.
+Sign-off feeds the grid at the M7 pins. With these pitches, sign-off of the
+first routed build measured a static drop of 1.63% (11.4 mV) on VDD and 1.50%
+(10.5 mV) on VSS, against the limit of 2.5%.
 
 Clocking
 --------
@@ -753,8 +802,6 @@ enters on the west edge and has a small separate tree.
    * - port registers (south inputs, north outputs, request path, APB)
        from the mean arrival
      - within 40 ps
-   * - macro clock pins, before the registers that drive the macro's inputs
-     - about 40 ps
 
 The insertion and skew limits let the four instances balance with the
 controllers and the fabric. They apply to register clock pins. The macro clock
@@ -762,19 +809,49 @@ pins are early by design and are reported apart. Sign-off holds the port
 registers within 5% of the period (47 ps) of the mean arrival, so the 40 ps
 target leaves 7 ps.
 
-The macro clock pins hang on the register tree about 40 ps before the
-registers that drive their inputs (E1 for the tag-state read address, E3 for
-the k0 and k1 writes, E9 for the mask write, the key table's address and
-staging registers). Each macro input needs 55 ps of hold (50 ps and the
-10% derate) plus 8 ps of uncertainty. With the macro clock 40 ps early, a
-path needs only 23 ps, about the clock-to-output delay of a flop at FF. The
-40 ps is paid from the input paths' setup slack, which is large, and is
-returned to the read paths, whose data arrives 40 ps earlier. The binding
-checks are setup and hold at the macro pins at SS and FF after clock tree
-synthesis, and the offset itself is reported beside them.
+The macro clock pins hang on the register tree ahead of the registers that
+drive their inputs (E1 for the tag-state read address, E3 for the k0 and k1
+writes, E9 for the mask write, the key table's address and staging
+registers). Each macro input needs 55 ps of hold (50 ps and the 10% derate)
+plus 8 ps of uncertainty, so a path from a register needs 63 ps less the lead.
+The lead is made of cell delay and shrinks at the fast corner. A lead of
+40 ps at SS would fall to 20 to 25 ps at FF, where up to 744 inputs would then
+need 38 to 43 ps against about 24 ps from a flop. The tree therefore hangs the
+macro clock pins earlier, with a lead well above 40 ps at SS.
+
+The clock script measured the lead on the layout of the first routed build,
+as the arrival at each macro clock pin ahead of the mean arrival at the
+registers that drive its inputs. The figures are the same in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - lead over the seven macros
+     - hold delay needed after the register
+   * - SS
+     - 63.5 to 74.9 ps
+     - none
+   * - TT
+     - 45.0 to 52.6 ps
+     - 10.4 to 18.0 ps
+   * - FF
+     - 34.4 to 40.5 ps
+     - 22.5 to 28.6 ps
+
+At FF a flop alone gives about 24 ps, so the shortest paths are still a few
+ps short, and hold repair at FF pads them. Hold is met at FF after repair.
+Sign-off of the same build gave a worst hold slack of +7.5 ps at FF over all
+paths. The lead is paid from the input paths' setup slack, which is large,
+and is returned to the read paths, whose data arrives earlier by the same
+amount. The binding checks are setup and hold at the macro pins at SS and FF
+after clock tree synthesis, and the offset is reported beside them.
 
 The project's clock script measures insertion delay, skew, the port registers'
-spread and the macro offset at every corner and mode.
+spread and the macro offset at every corner and mode. On the first routed
+build it measured at most 336.3 ps of insertion delay and port registers
+within 36.1 ps of the mean arrival, both within their targets. The skew was
+115.6 ps at SS and 80.1 ps at TT against the 80 ps target, which stays open.
 
 Budgets
 -------
@@ -782,47 +859,101 @@ Budgets
 Cells and flops
 ~~~~~~~~~~~~~~~
 
+The table gives the trial synthesis at commit 09ba7da by unit, from the
+synthesis cell report. Cell area excludes the seven macros. The cell counts
+include two tie cells, one in the tag state and one at the top.
+
 .. list-table::
    :header-rows: 1
 
    * - unit
-     - logic cells (estimate)
-     - flops (estimate)
-   * - lanes
-     - 4 x 8,000
-     - 4 x 640
+     - cells
+     - logic
+     - inverters and buffers
+     - flops
+     - clock gates
+     - area (um2)
+   * - lanes (4)
+     - 22,605
+     - 16,344
+     - 3,661
+     - 2,560
+     - 40
+     - 3,318.6
    * - mask pipeline
-     - 8,500
-     - 1,550
+     - 6,945
+     - 3,896
+     - 1,658
+     - 1,384
+     - 7
+     - 1,049.2
    * - key pipe
-     - 1,500
-     - 1,760
+     - 3,538
+     - 18
+     - 1,746
+     - 1,755
+     - 19
+     - 595.0
    * - tag state
-     - 2,500
-     - 230
-   * - request path, APB and configuration
-     - 2,000
-     - 930
-   * - pin registers
-     - 1,300
-     - counted in their units
+     - 2,255
+     - 1,071
+     - 613
+     - 560
+     - 10
+     - 329.5
+   * - key table
+     - 490
+     - 202
+     - 175
+     - 112
+     - 1
+     - 64.7
+   * - request path
+     - 557
+     - 123
+     - 209
+     - 221
+     - 4
+     - 89.2
+   * - APB, configuration, reset synchronizers and top
+     - 1,027
+     - 153
+     - 429
+     - 433
+     - 11
+     - 164.7
    * - total
-     - 47,800
-     - 7,030
+     - 37,417
+     - 21,807
+     - 8,491
+     - 7,025
+     - 92
+     - 5,610.9
 
-The placed count adds the clock tree, repair and hold buffers, for about
-53,000. Logic and placed counts are reported apart. The customer's estimate is
-49,000 placed cells. ``LANES`` stays 4 for the throughput goal, and a size
-that differs from the estimate is answered by correcting the estimate, not
-by padding or cutting logic.
+The customer's estimate is 49,000 cells. The design synthesizes to about
+37,400 cells (37,417 standard cells and seven macros), far under the
+estimate. Most of the difference is in the lanes, which take 5,645 to 5,658
+cells each where the plan had estimated 8,000. ``LANES`` stays 4, because
+the locked throughput needs one beat per cycle, and the size is neither
+padded toward the estimate nor cut.
 
-The flop estimate comes from the pipeline. Each lane holds ten 64-bit stage
-registers (E1 to E10), the key pipe carries k0 and M through five bands and
-k1 through six bands for each lane pair, and the configuration holds 256
-staging bits, 256 tag-valid flags and 64 slot-valid flags. About 6,900 of the
-flops are in the core domain (6,938 in the synthesis with the key pipe copied
-per lane pair), more than the 6,000 that fifteen chains of 400 take, so the
-core domain has nineteen chains, which hold up to 7,600.
+The key pipe has almost no logic. Its inverters, about one per flop, follow
+from the flops' inverted output.
+
+Placement adds the clock tree, the scan-enable tree and the repair and hold
+buffers, so placed counts are reported apart from the synthesized ones.
+Sign-off of the first routed build, whose netlist predates the key-pipe
+copies, counted 50,777 placed cells with a function.
+
+The flop count follows from the pipeline and is within five of the planned
+7,030. Each lane holds ten 64-bit stage registers (E1 to E10), and the key
+pipe carries k0 and M through five bands and k1 through six bands for each
+lane pair. The configuration holds 256 staging bits, and the tag state and
+key table hold 256 tag-valid and 64 slot-valid flags. The core domain has
+6,938 flops and the APB domain 87. Fifteen chains of 400 would hold only
+6,000, so the core domain has nineteen chains, which hold up to 7,600. The
+stitch of the trial synthesis puts 365 or 366 flops in each core chain and
+87 in the APB chain.
 
 Stage
 ~~~~~
@@ -901,14 +1032,16 @@ select. Figures that rest on these views are estimates.
    :header-rows: 1
    :widths: 60 40
 
-   * - path at SS, macro clock 40 ps early
+   * - path at SS, with the planned lead of 40 ps
      - slack (estimate)
    * - tag-state read to E3, with the bank select and about 60 ps of wire
      - about 590 ps
    * - register to macro input, setup, with up to 150 ps of wire
      - about 560 ps
-   * - register to macro input, hold at FF, flop only
-     - a few ps
+
+The measured lead at SS, 63.5 to 74.9 ps as given under Clocking, moves
+another 24 to 35 ps of slack from the input paths to the read paths. Hold at
+the macro inputs at FF is met after hold repair.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
@@ -967,9 +1100,9 @@ Margins
      - about 760 ps
      - about 60 ps (estimate)
    * - hold at macro inputs at FF
-     - 23 ps needed
-     - flop delay about 27 ps
-     - a few ps
+     - 22.5 to 28.6 ps needed
+     - about 24 ps from a flop, repair for the rest
+     - met after repair
 
 The throughput margin is so small that the workload run must present a beat in
 every cycle of its measuring window.
@@ -1036,10 +1169,12 @@ Risks
    * - typical-only SRAM views
      - 10% derate. Figures that rest on them are estimates.
    * - hold at macro and port inputs
-     - macro clocks 40 ps early, hold buffers counted in the placed total
+     - macro clocks hung early on the register tree (63.5 to 74.9 ps at SS,
+       34.4 to 40.5 ps at FF), hold repair at FF for the rest, hold buffers
+       counted in the placed total
    * - scan chain length
      - the trial synthesis has more core flops than fifteen chains of 400
        hold, so the core domain has nineteen chains of at most 400.
    * - cell count away from 49,000
-     - the estimate is corrected from the trial synthesis, not padded or
-       cut
+     - the design synthesizes to about 37,400 cells. The budget is restated
+       from the trial synthesis, and logic is neither padded nor cut.
