@@ -287,11 +287,13 @@ of these cases:
 
 The flag of a tag is clear unless a read of the tag has had its mask written,
 no beat of the tag with ``last`` = 1 has been sampled at or after the edge at
-which that read's request was sampled, and no core reset has come since. An
-early return, a stray beat of a finished or unknown tag, a stray beat after a
-line that returned in full before its mask was written, and any beat after a
-core reset until its tag is requested again therefore leave with the error.
-All other beats are decrypted and leave with ``fab_rsp_err`` = 0.
+which that read's request was sampled, and no core reset has come since. A
+last beat sampled at the south pins at the same edge as the request counts,
+because its tag-state read falls on the edge of that request's key-table
+read. An early return, a stray beat of a finished or unknown tag, a stray
+beat after a line that returned in full before its mask was written, and any
+beat after a core reset until its tag is requested again therefore leave with
+the error. All other beats are decrypted and leave with ``fab_rsp_err`` = 0.
 
 A beat of a read of a valid slot, whose request was sampled at the north pins
 at edge n, is decrypted if it is sampled at the south pins at edge n + 9 or
