@@ -19,8 +19,9 @@ Views
    * - GDS
      - the routed block with the macros' layouts merged
    * - LEF
-     - abstract with the die outline, signal pins on M4 and M5, supply pins
-       on M7, and obstructions on M1 to M7
+     - abstract with the die outline, signal pins on M5 (north and south)
+       and M4 (west and east), supply pins on M7, and obstructions on M1 to
+       M7
    * - Liberty, SS
      - 0.63 V, 100 C
    * - Liberty, TT
@@ -46,9 +47,10 @@ Placement
 ---------
 
 The macro is a rectangle of aspect 2:1 with the long edges north and south.
-The plan's estimate is 196.0 x 98.0 um. The trial synthesis fixes the size,
-and the LEF of each release gives it. The block is placed in R0 or MY, so that
-north stays north.
+The floorplan of the trial synthesis at commit 09ba7da makes it
+192.240 x 96.120 um, with a core of 187.920 x 93.960 um. The size follows the
+synthesized area, so the LEF of each release gives the final figure. The
+block is placed in R0 or MY, so that north stays north.
 
 .. list-table::
    :header-rows: 1
@@ -118,13 +120,18 @@ Clocks and timing
      - 10 ns, asynchronous to ``clk``
      - 10 ns
 
-The insertion delay from the clock pin to the block's registers is at most
-350 ps at every corner, with at most 80 ps of skew, and the Liberty views give
-it as the clock pin's latency. The chip's clock tree balances the four
-instances, the controllers and the fabric with that latency. ``scan_en`` is
-held at 0 in functional operation, and ``shift`` holds it at 1 with both
-clocks at 10 ns. Chain 0 is in the ``apb_clk`` domain and chains 1 to 19 in
-the ``clk`` domain.
+The block's clock targets are an insertion delay from the clock pin to its
+registers of at most 350 ps at every corner and at most 80 ps of skew. The
+Liberty views give the insertion delay as the clock pin's latency, and the
+chip's clock tree balances the four instances, the controllers and the fabric
+with that latency. On the first routed build the project's clock script
+measured at most 336.3 ps of insertion delay, but 115.6 ps of skew at SS and
+80.1 ps at TT, so the skew target is still open.
+
+``scan_en`` is held at 0 in functional operation, and ``shift`` holds it at 1
+with both clocks at 10 ns. The block has 20 scan chains. Chain 0
+(``scan_in[0]`` to ``scan_out[0]``) is in the ``apb_clk`` domain and chains 1
+to 19 are in the ``clk`` domain, with at most 400 flops each.
 
 The block was timed with the external delays below, counted from the mean
 clock arrival at its registers, with a minimum of 0 ps. The chip's paths to
@@ -145,9 +152,15 @@ and from each edge must fit within them.
    * - west (``apb_*``)
      - 5 ns
      - ``BUFx2_ASAP7_75t_R``, 5 fF
-   * - ``rst_n``, ``scan_*``
+   * - ``rst_n``, ``scan_en``, chains 1 to 19
      - 425 ps
      - ``BUFx4_ASAP7_75t_R``, 10 fF
+   * - chain 0 (``scan_in[0]``, ``scan_out[0]``), from ``apb_clk``
+     - 425 ps
+     - ``BUFx4_ASAP7_75t_R``, 10 fF
+
+In ``shift`` every port has 5 ns of input and output delay from its own
+clock, with ``BUFx2_ASAP7_75t_R`` as the driver and 5 fF of load.
 
 Resets
 ------
