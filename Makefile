@@ -51,7 +51,11 @@ ci:
 # the whole sign-off: every stage to GDS and the views, the sign-off command, then the project's own
 # checks of the targets that the command does not measure
 SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)
-signoff: gds views final_picture
+# feed points of the IR-drop analysis follow the M7 supply straps of the final layout
+signoff/$(TOP).power.toml: $(PNR_DIR)/6_final.def checks/power_sources.py
+	python3 checks/power_sources.py $< $@
+
+signoff: gds views final_picture signoff/$(TOP).power.toml
 	signoff run signoff/$(TOP).toml -j 4 --out $(SIGNOFF_DIR); status=$$?; \
 	$(MAKE) --no-print-directory own-checks check_floorplan || status=1; \
 	exit $$status

@@ -1,4 +1,4 @@
-include = "signoff/velvetleaf_ime.limits.toml"
+include = ["signoff/velvetleaf_ime.limits.toml", "signoff/velvetleaf_ime.power.toml"]
 design = "design.json"
 patience = 3
 
