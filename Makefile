@@ -17,7 +17,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-$(BUILD)/stamps/rtl.sum: design.json $(RTL_FILES) FORCE ; $(stamp)
+$(BUILD)/stamps/rtl.sum: $(RTL_FILES) FORCE ; $(stamp)
 
 include flow/flow.mk
 include checks/checks.mk
