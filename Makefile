@@ -3,6 +3,9 @@ TOP := velvetleaf_ime
 BUILD := build
 THREADS ?= 8
 
+# the kit's platform, from the environment where it is set
+export FLOW_HOME ?= /opt/orfs/flow
+
 include tools/tools.mk
 
 RTL_FILES := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
