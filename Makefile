@@ -62,3 +62,7 @@ signoff: gds views final_picture signoff/$(TOP).power.toml
 	signoff run signoff/$(TOP).toml -j 4 --out $(SIGNOFF_DIR); status=$$?; \
 	$(MAKE) --no-print-directory own-checks check_floorplan || status=1; \
 	exit $$status
+
+# the small layout picture of the README, from the final layout's picture
+doc/layout.png: $(PNR_REPORTS)/final.png
+	convert $< -resize 800x -colors 64 PNG8:$@
