@@ -1,0 +1,81 @@
+Layout runs
+===========
+
+Each row is one run of the flow on the full design. Setup figures are at SS with 5% OCV
+and 28 ps of uncertainty, hold figures at FF. Figures before routing are the flow's own
+estimates; r06 is sign-off's extraction and timing. Each run that decided something has a
+record beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - router markers
+     - cell area (um2)
+     - record
+   * - r01
+     - 70ea117
+     - placement
+     - +27.2
+     - 0
+     - -8.5 (no tree)
+     - n/a
+     - n/a
+     - 9,354 (design)
+     - r01_trial_placement.rst
+   * - r02
+     - 9cc57ae
+     - placement
+     - -16.6
+     - -66.1
+     - -8.9 (no tree)
+     - n/a
+     - n/a
+     - 9,412 (design)
+     - r02_key_broadcast.rst
+   * - r03
+     - 09ba7da
+     - placement
+     - +29.2
+     - 0
+     - -8.3 (no tree)
+     - n/a
+     - n/a
+     - 9,608 (design)
+     - r03_band_copies.rst
+   * - r04
+     - 3fd9e6b
+     - ECO round
+     - -38.5
+     - -5,817
+     - +0.3
+     - 0
+     - 9
+     - 7,262
+     - r04_first_route.rst
+   * - r05
+     - 09ba7da
+     - final, GDS
+     - +7.3
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 8,026
+     - r05_routed.rst
+   * - r06
+     - 09ba7da
+     - whole sign-off of r05
+     - +116.7
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 8,026
+     - r06_signoff.rst
