@@ -1178,3 +1178,11 @@ Risks
    * - cell count away from 49,000
      - the design synthesizes to about 37,400 cells. The budget is restated
        from the trial synthesis, and logic is neither padded nor cut.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 09ba7da. At that commit the scan-inserted netlist
+sets, at 53% starting utilization, a die of 192.240 x 96.120 um (18,478 um2)
+around a core of 187.920 x 93.960 um (17,657 um2). A later RTL change needs a
+reason from a report, a review or a failing test, named in its commit.
