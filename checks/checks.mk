@@ -1,6 +1,6 @@
 # targets of the specification that the sign-off command does not measure
 CHECKS_DIR := $(BUILD)/checks
-OWN_CHECKS := check_clock_tree check_slvt_share check_scan_flush check_reset_xcheck
+OWN_CHECKS := check_clock_tree check_slvt_share check_scan_flush check_reset_xcheck check_views_match
 
 # Each check judges the final layout or netlist, or the latest stage until the flow has made
 # one, and prints which it read. A layout or netlist can be named instead.
@@ -27,6 +27,13 @@ check_clock_tree:
 	TOP=$(TOP) RESULTS_DIR=$(PNR_DIR) CLOCK_DEF=$(CLOCK_DEF) CLOCK_RESULTS=$(CHECKS_DIR)/clock_tree \
 	  SIGNOFF_PARASITICS=$(BUILD)/signoff/$(TOP)/parasitics TIMER=$(OPENROAD) \
 	  $(OPENROAD) -no_splash -exit checks/clock_tree.tcl
+
+# Liberty views against the routed block's own timing at every corner, in the views' constraints
+check_views_match:
+	TOP=$(TOP) VIEWS_DIR=$(VIEWS_DIR) VIEWS_RESULTS=$(CHECKS_DIR)/views_match VIEWS_LAYOUT=$(PNR_DIR)/6_final.def \
+	  VIEWS_SDC=$(VIEWS_DIR)/$(TOP)_func.sdc VIEWS_SPEF=$(PNR_DIR)/6_final.spef \
+	  SIGNOFF_PARASITICS=$(BUILD)/signoff/$(TOP)/parasitics TIMER=$(OPENROAD) \
+	  $(OPENROAD) -no_splash -exit checks/views_match.tcl
 
 # SLVT share of the instances
 check_slvt_share:
