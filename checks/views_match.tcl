@@ -80,7 +80,10 @@ proc measure_block {corner parasitics} {
 
   set figures [port_figures]
 
-  # latest and earliest register clock pin
+  # The views state the nominal insertion at their clock ports, so the derates for on-chip
+  # variation come off for the registers' latency.
+  unset_timing_derate
+  sta::find_timing_cmd 1
   foreach clock $clocks {
     set latest ""
     set earliest ""
@@ -101,7 +104,7 @@ proc measure_block {corner parasitics} {
   write_result [session_name block $corner] $figures
 }
 
-# the view as one cell of a wrapper with ideal wires, in the same constraints
+# the view as one cell of a wrapper with ideal wires, in the same constraints and derates
 proc measure_view {corner wrapper} {
   global clocks top tech_lef macro_masters lib_dir
   set library [view_library $corner]
@@ -117,11 +120,6 @@ proc measure_view {corner wrapper} {
   set ::clock_tree_built 1
   read_sdc $::env(VIEWS_SDC)
 
-  # The view was written with the constraints' derates in force, so its arcs carry them
-  # already. The wrapper sets them to one on the view's cell to avoid counting them twice.
-  set cell [get_lib_cells ${top}_$corner/$top]
-  set_timing_derate -early 1.0 -cell_delay $cell
-  set_timing_derate -late 1.0 -cell_delay $cell
   sta::find_timing_cmd 1
   sta::find_requireds
 
@@ -177,6 +175,10 @@ foreach file [list $layout $netlist $::env(VIEWS_SDC) [file join $views $top.lef
     exit 1
   }
 }
+
+# every session reads one copy, so that a layout written meanwhile cannot mix in
+set def [file join $results layout.def]
+file copy -force $layout $def
 foreach corner $corners {
   if {![file exists [view_library $corner]]} { fail "no view [view_library $corner]" }
 }
@@ -217,6 +219,10 @@ foreach corner $corners {
 }
 if {[dict size $parasitics] == [llength $corners]} {
   set source "the sign-off run's extraction of each corner in $signoff_dir"
+  dict for {corner spef} $parasitics {
+    dict set parasitics $corner [file join $results $corner.spef]
+    file copy -force $spef [dict get $parasitics $corner]
+  }
 } else {
   set spef $::env(VIEWS_SPEF)
   if {![file exists $spef]} {
@@ -261,6 +267,7 @@ while {[llength $queue] || $running} {
     set ::env(VIEWS_SESSION) $next
     set ::env(VIEWS_PARASITICS) [dict get $parasitics $corner]
     set ::env(VIEWS_WRAPPER) $wrapper
+    set ::env(VIEWS_LAYOUT) $def
     session $name [file join $results $name.log]
     incr running
   }
@@ -282,7 +289,7 @@ proc read_result {name} {
 # the table
 puts "views match: layout $layout, parasitics from $source, views in $views"
 puts [format "views match: largest difference of the view from the block by arc kind, limit %.0f ps" $tolerance]
-puts "views match: setup and hold are required times at the inputs, outputs are arrivals from the clock edge, latency is at the registers"
+puts "views match: setup and hold are required times at the inputs, outputs are arrivals from the clock edge, latency is nominal at the registers"
 puts [format "%-6s %-11s %6s %8s %10s %10s %10s  %s" corner kind arcs missing block_ps view_ps diff_ps port]
 foreach corner $corners {
   set block [read_result [session_name block $corner]]
