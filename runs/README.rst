@@ -3,7 +3,7 @@ Layout runs
 
 Each row is one run of the flow on the full design. Setup figures are at SS with 5% OCV
 and 28 ps of uncertainty, hold figures at FF. Figures before routing are the flow's own
-estimates; r06 is sign-off's extraction and timing. Each run that decided something has a
+estimates; r06 and r07 are sign-off's extraction and timing. Each run that decided something has a
 record beside this table.
 
 .. list-table::
@@ -79,3 +79,13 @@ record beside this table.
      - 0
      - 8,026
      - r06_signoff.rst
+   * - r07
+     - 09ba7da
+     - final, GDS, whole sign-off
+     - +125.2
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 7,693
+     - r07_scan_enable_setup.rst
