@@ -124,9 +124,12 @@ The block's clock targets are an insertion delay from the clock pin to its
 registers of at most 350 ps at every corner and at most 80 ps of skew. The
 Liberty views give the insertion delay as the clock pin's latency, and the
 chip's clock tree balances the four instances, the controllers and the fabric
-with that latency. On the first routed build the project's clock script
-measured at most 336.3 ps of insertion delay, but 115.6 ps of skew at SS and
-80.1 ps at TT, so the skew target is still open.
+with that latency. On the routed layout of run r07 the project's clock script
+measured at most 322.3 ps of insertion delay and 77.0 ps of skew, both at SS.
+The Liberty views state the clock latency within 2 ps of the block's own, but
+their port arcs are still far from the block's timing (see the open items of
+the sign-off), so the chip should time the block from its netlist and SPEF
+until they agree.
 
 ``scan_en`` is held at 0 in functional operation, and ``shift`` holds it at 1
 with both clocks at 10 ns. The block has 20 scan chains. Chain 0

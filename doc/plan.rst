@@ -848,10 +848,11 @@ amount. The binding checks are setup and hold at the macro pins at SS and FF
 after clock tree synthesis, and the offset is reported beside them.
 
 The project's clock script measures insertion delay, skew, the port registers'
-spread and the macro offset at every corner and mode. On the first routed
-build it measured at most 336.3 ps of insertion delay and port registers
-within 36.1 ps of the mean arrival, both within their targets. The skew was
-115.6 ps at SS and 80.1 ps at TT against the 80 ps target, which stays open.
+spread and the macro offset at every corner and mode. On the routed layout of
+run r07 it measured at most 322.3 ps of insertion delay (shift mode at SS),
+77.0 ps of skew at SS, 62.1 ps at TT and 54.3 ps at FF, and port registers
+within 33.2 ps of the mean arrival, all within their targets. The skew meets
+its target at SS by 3 ps only.
 
 Budgets
 -------
