@@ -21,7 +21,7 @@ proc corner_libraries {tag} {
   return $libs
 }
 
-# laypnr-free steps of a stage call the stage's hook, if one is named, at fixed points
+# each stage calls its hook, if one is named, at fixed points
 proc stage_hook {point} {
   if {![info exists ::env(STAGE_HOOK)] || $::env(STAGE_HOOK) eq ""} return
   set ::hook_point $point
