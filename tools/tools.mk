@@ -84,3 +84,4 @@ PNR_ROUTE_HOOK := tools/hooks/route.tcl
 GATE_SIM_THREADS ?= 3
 # $(call gate_sim,TOP,FILES,PLUSARGS)
 gate_sim = $(SIM) sim -nospecify --threads $(GATE_SIM_THREADS) --seed 1 --top $(1) $(2) $(3)
+PNR_VIEWS_HOOK := tools/hooks/views.tcl
