@@ -119,8 +119,8 @@ $(VIEWS_DIR)/$(TOP)_func.sdc: constraints/$(TOP)_func.sdc constraints/$(TOP)_com
 	cp constraints/$(TOP)_common.sdc $(VIEWS_DIR)/
 	sed '/set_driving_cell/d' $< > $@
 
-$(VIEWS_DIR)/$(TOP)_%.lib: $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.spef $(VIEWS_DIR)/$(TOP)_func.sdc $(FLOW_CORNERS) flow/views.tcl
-	$(FLOW_ENV) SDC=$(VIEWS_DIR)/$(TOP)_func.sdc CORNER=$* VIEWS_DIR=$(VIEWS_DIR) \
+$(VIEWS_DIR)/$(TOP)_%.lib: $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.spef $(VIEWS_DIR)/$(TOP)_func.sdc $(FLOW_CORNERS) flow/views.tcl $(PNR_VIEWS_HOOK)
+	$(FLOW_ENV) SDC=$(VIEWS_DIR)/$(TOP)_func.sdc CORNER=$* VIEWS_DIR=$(VIEWS_DIR) STAGE_HOOK=$(PNR_VIEWS_HOOK) \
 	  $(PNR_RUN) flow/views.tcl > $(VIEWS_DIR)/$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/$*.log; exit 1; }
 
 $(VIEWS_DIR)/$(TOP).v: $(PNR_DIR)/6_final.v
