@@ -89,3 +89,13 @@ record beside this table.
      - 0
      - 7,693
      - r07_scan_enable_setup.rst
+   * - r08
+     - 09ba7da
+     - views of r07
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 7,693
+     - r08_views.rst
