@@ -126,10 +126,11 @@ Liberty views give the insertion delay as the clock pin's latency, and the
 chip's clock tree balances the four instances, the controllers and the fabric
 with that latency. On the routed layout of run r07 the project's clock script
 measured at most 322.3 ps of insertion delay and 77.0 ps of skew, both at SS.
-The Liberty views state the clock latency within 2 ps of the block's own, but
-their port arcs are still far from the block's timing (see the open items of
-the sign-off), so the chip should time the block from its netlist and SPEF
-until they agree.
+The Liberty views state the clock latency of the block's own timing, and their
+port arcs agree with it within 5 ps at TT and FF. At SS the setup arc of
+``apb_psel`` is 8.1 ps early and the hold arc of ``mc_req_ready`` 5.6 ps late,
+so paths through those two ports should be timed flat at SS until the views
+agree there too.
 
 ``scan_en`` is held at 0 in functional operation, and ``shift`` holds it at 1
 with both clocks at 10 ns. The block has 20 scan chains. Chain 0
