@@ -103,11 +103,6 @@ proc measure {mode corner def parasitics} {
   # variation come off.
   unset_timing_derate
 
-  # The clock gates' test enable is held at 1 in shift mode, and the timer then passes no clock
-  # edge through them although the cells do. The case analysis comes off for the measurement,
-  # which does not change the clock network.
-  if {$mode eq "shift"} { unset_case_analysis [get_ports scan_en] }
-
   if {$parasitics eq "estimate"} {
     source $platform/setRC.tcl
     estimate_parasitics -placement

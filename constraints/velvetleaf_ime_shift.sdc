@@ -6,8 +6,9 @@ create_clock -name apb_clk -period 10000 [get_ports apb_clk]
 
 source [file join [file dirname [info script]] velvetleaf_ime_common.sdc]
 
-# scan shift, so clock gates are open and every flop takes its scan input
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is timed here as data, not held by case analysis: its edges into and out of capture
+# must reach every scan flop's SE pin and every clock gate's test enable within one shift cycle,
+# with setup at the slow corner and hold at the fast one
 
 # ports by clock domain, one tester budget for all
 set core_chains {1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19}
@@ -36,6 +37,11 @@ set_input_delay {*}$apb_clock -max 5000 $apb_inputs
 set_input_delay {*}$apb_clock -min 0 $apb_inputs
 set_output_delay {*}$apb_clock -max 5000 $apb_outputs
 set_output_delay {*}$apb_clock -min 0 $apb_outputs
+
+# scan_en also reaches the APB chain, so it is launched by the APB clock as well, with the same
+# tester budget; each clock's flops then have a same-clock setup and hold check from scan_en
+set_input_delay {*}$apb_clock -max 5000 -add_delay [get_ports scan_en]
+set_input_delay {*}$apb_clock -min 0 -add_delay [get_ports scan_en]
 
 # The chains never cross between the clocks, and the functional crossings are qualified
 # handshakes or two-flop synchronizers, so one core period bounds them and hold does not apply.

@@ -458,9 +458,11 @@ Clocks
      - 10 ns (100 MHz), asynchronous to ``clk``
      - 10 ns
 
-The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is held at 1
-and both clocks shift at 10 ns. The setup uncertainty is 28 ps and the hold
-uncertainty 8 ps in both modes.
+The modes are ``func`` and ``shift``. In ``func``, ``scan_en`` is held at 0.
+In ``shift`` both clocks run at 10 ns and ``scan_en`` is timed as an input of
+each clock with the tester's budget of 5 ns, so that its edges into and out of
+capture are checked for setup and hold at every scan flop and clock gate. The
+setup uncertainty is 28 ps and the hold uncertainty 8 ps in both modes.
 
 The only paths between the clock domains are the APB crossing and the
 synchronized view of the core's reset. The crossing is a four-phase

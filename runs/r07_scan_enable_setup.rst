@@ -13,8 +13,11 @@ shift mode has, and the skew at SS followed::
   earliest u_key_pipe.g_band[8].g_whitening.mask_q[2]$_DFF_P_/CLK (193.1 ps)
 
 Fix: the layout variant takes the setup check off paths from ``scan_en`` and keeps
-their hold. Setup of these paths is judged by sign-off's shift mode at 10 ns, and
-the functional mode holds ``scan_en`` at 0. A tree built without regard to data
+their hold. The functional mode holds ``scan_en`` at 0. This record first said
+that setup of these paths is judged by sign-off's shift mode at 10 ns, but r07's
+shift constraints held ``scan_en`` at 1 by case analysis, so no sign-off run of
+r07 timed a transition on ``scan_en``. The shift mode times it as data from r10
+on (r10_scan_enable_shift.rst). A tree built without regard to data
 paths, a looser skew bound and moving late gated branches to earlier taps were
 tried and gave 79.5 to 87.6 ps at SS, worse than this fix alone.
 

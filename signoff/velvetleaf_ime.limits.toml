@@ -101,3 +101,10 @@ max = 13
 [[goal]]
 figure = "bench_request_latency_cycles"
 max = 3
+
+# outline at RTL freeze: 53% starting utilization gives a 2:1 die
+# of 192.240 x 96.120 um around a core of 187.920 x 93.960 um
+[[goal]]
+figure = "die_area_um2"
+min = 18477
+max = 18479
