@@ -58,8 +58,10 @@ SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)
 signoff/$(TOP).power.toml: $(PNR_DIR)/6_final.def checks/power_sources.py
 	python3 checks/power_sources.py $< $@
 
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, --release applies the release bars
+SIGNOFF_ARGS ?=
 signoff: gds views final_picture signoff/$(TOP).power.toml
-	signoff run signoff/$(TOP).toml -j 4 --out $(SIGNOFF_DIR); status=$$?; \
+	signoff run signoff/$(TOP).toml -j 4 --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) --no-print-directory own-checks check_floorplan || status=1; \
 	exit $$status
 
