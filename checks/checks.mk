@@ -29,9 +29,10 @@ check_clock_tree:
 	  $(OPENROAD) -no_splash -exit checks/clock_tree.tcl
 
 # Liberty views against the routed block's own timing at every corner, in the views' constraints
+# and again with the locked port drivers of the functional constraints
 check_views_match:
 	TOP=$(TOP) VIEWS_DIR=$(VIEWS_DIR) VIEWS_RESULTS=$(CHECKS_DIR)/views_match VIEWS_LAYOUT=$(PNR_DIR)/6_final.def \
-	  VIEWS_SDC=$(VIEWS_DIR)/$(TOP)_func.sdc VIEWS_SPEF=$(PNR_DIR)/6_final.spef \
+	  VIEWS_SDC=$(VIEWS_DIR)/$(TOP)_func.sdc VIEWS_LOCKED_SDC=constraints/$(TOP)_func.sdc VIEWS_SPEF=$(PNR_DIR)/6_final.spef \
 	  SIGNOFF_PARASITICS=$(BUILD)/signoff/$(TOP)/parasitics TIMER=$(OPENROAD) \
 	  $(OPENROAD) -no_splash -exit checks/views_match.tcl
 

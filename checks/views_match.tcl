@@ -2,8 +2,19 @@
 set tolerance 5.0
 set corners {ss tt ff}
 set clocks {clk apb_clk}
-set kinds {setup hold output_max output_min latency_max latency_min}
 set sessions_at_once 3
+
+# Contexts: the views' own constraints with ideal ports, the locked drivers on every input and
+# clock port, and those drivers with a second load of 20 fF on every output (twice the largest
+# locked load), so that the tables are also read away from their first point. Each session reads
+# the layout once and times its contexts in turn.
+set context_kinds {
+  plain {setup hold output_max output_min latency_max latency_min}
+  locked {setup hold output_max output_min}
+  load {output_max output_min}
+}
+set sessions {plain locked}
+set second_load 20.0
 
 set top $::env(TOP)
 set views $::env(VIEWS_DIR)
@@ -11,7 +22,8 @@ set results $::env(VIEWS_RESULTS)
 file mkdir $results
 
 proc view_library {corner} { return [file join $::views ${::top}_$corner.lib] }
-proc session_name {side corner} { return ${side}_$corner }
+proc session_name {side corner session} { return ${side}_${corner}_$session }
+proc session_sdc {session} { return [expr {$session eq "plain" ? $::env(VIEWS_SDC) : $::env(VIEWS_LOCKED_SDC)}] }
 
 # worst time of a pin's paths by edge, in ps; required times of unconstrained paths are left out
 proc pin_times {pin side what} {
@@ -62,8 +74,8 @@ proc write_result {name figures} {
 }
 
 # the routed block with its parasitics, in the context the view was written from
-proc measure_block {corner parasitics} {
-  global clocks tech_lef cell_lefs macro_masters platform corner_tags
+proc measure_block {corner session parasitics} {
+  global clocks tech_lef cell_lefs macro_masters platform corner_tags second_load
   read_lef $tech_lef
   foreach lef $cell_lefs { read_lef $lef }
   foreach macro $macro_masters { read_lef $platform/lef/$macro.lef }
@@ -72,16 +84,28 @@ proc measure_block {corner parasitics} {
 
   # constraints before the parasitics, as the view's session read them
   set ::clock_tree_built 1
-  read_sdc $::env(VIEWS_SDC)
+  read_sdc [session_sdc $session]
   source $platform/setRC.tcl
   read_spef $parasitics
   sta::find_timing_cmd 1
   sta::find_requireds
+  set results {}
+  dict set results $session [port_figures]
 
-  set figures [port_figures]
+  if {$session eq "locked"} {
+    # a load set after the parasitics is timed wrongly until they are read again
+    set_load $second_load [all_outputs]
+    read_spef $parasitics
+    sta::find_timing_cmd 1
+    sta::find_requireds
+    dict set results load [port_figures]
+    write_result [session_name block $corner $session] $results
+    return
+  }
 
   # The views state the nominal insertion at their clock ports, so the derates for on-chip
   # variation come off for the registers' latency.
+  set figures [dict get $results plain]
   unset_timing_derate
   sta::find_timing_cmd 1
   foreach clock $clocks {
@@ -101,31 +125,44 @@ proc measure_block {corner parasitics} {
     dict set figures latency_max "$clock rise" $latest
     dict set figures latency_min "$clock rise" $earliest
   }
-  write_result [session_name block $corner] $figures
+  dict set results plain $figures
+  write_result [session_name block $corner $session] $results
 }
 
 # the view as one cell of a wrapper with ideal wires, in the same constraints and derates
-proc measure_view {corner wrapper} {
-  global clocks top tech_lef macro_masters lib_dir
+proc measure_view {corner session wrapper} {
+  global clocks top tech_lef macro_masters lib_dir corner_tags second_load
   set library [view_library $corner]
   if {![file exists $library]} { error "no view $library" }
   read_lef $tech_lef
   read_lef [file join $::views $top.lef]
   read_liberty $library
-  # the constraints derate the macros by name
+  # the constraints derate the macros by name, and the locked drivers are library cells
   foreach macro $macro_masters { read_liberty $lib_dir/$macro.lib }
+  if {$session eq "locked"} {
+    foreach lib [corner_libraries [dict get $corner_tags $corner]] { read_liberty $lib }
+  }
   read_verilog $wrapper
   link_design ${top}_view
 
   set ::clock_tree_built 1
-  read_sdc $::env(VIEWS_SDC)
-
+  read_sdc [session_sdc $session]
   sta::find_timing_cmd 1
   sta::find_requireds
+  set results {}
+  dict set results $session [port_figures]
 
-  set figures [port_figures]
+  if {$session eq "locked"} {
+    set_load $second_load [all_outputs]
+    sta::find_timing_cmd 1
+    sta::find_requireds
+    dict set results load [port_figures]
+    write_result [session_name view $corner $session] $results
+    return
+  }
 
   # the insertion that the view states at its clock ports, for a clock without slew
+  set figures [dict get $results plain]
   set file [open $library]
   set text [read $file]
   close $file
@@ -142,17 +179,18 @@ proc measure_view {corner wrapper} {
       dict set figures $kind "$clock rise" $value
     }
   }
-  write_result [session_name view $corner] $figures
+  dict set results plain $figures
+  write_result [session_name view $corner $session] $results
 }
 
 if {[info exists ::env(VIEWS_SESSION)]} {
-  lassign $::env(VIEWS_SESSION) side corner
+  lassign $::env(VIEWS_SESSION) side corner session
   source flow/corners.tcl
   set_thread_count 1
   if {$side eq "block"} {
-    set status [catch {measure_block $corner $::env(VIEWS_PARASITICS)} message]
+    set status [catch {measure_block $corner $session $::env(VIEWS_PARASITICS)} message]
   } else {
-    set status [catch {measure_view $corner $::env(VIEWS_WRAPPER)} message]
+    set status [catch {measure_view $corner $session $::env(VIEWS_WRAPPER)} message]
   }
   if {$status} {
     puts "views match: $::env(VIEWS_SESSION): $message"
@@ -169,12 +207,15 @@ proc fail {text} {
 
 set layout $::env(VIEWS_LAYOUT)
 set netlist [file join $views $top.v]
-foreach file [list $layout $netlist $::env(VIEWS_SDC) [file join $views $top.lef]] {
+foreach file [list $layout $netlist $::env(VIEWS_SDC) $::env(VIEWS_LOCKED_SDC) [file join $views $top.lef]] {
   if {![file exists $file]} {
     puts "views match: FAIL no $file"
     exit 1
   }
 }
+
+# results of an earlier run go first
+file delete {*}[glob -nocomplain -directory $results *.result]
 
 # every session reads one copy, so that a layout written meanwhile cannot mix in
 set def [file join $results layout.def]
@@ -251,18 +292,19 @@ proc finish {channel name} {
   incr ::running -1
 }
 
-# sessions, a few at a time
+# sessions, a few at a time, the long ones of the block first
 set queue {}
-foreach corner $corners {
-  lappend queue [list block $corner] [list view $corner]
+foreach side {block view} {
+  foreach corner $corners {
+    foreach session $sessions { lappend queue [list $side $corner $session] }
+  }
 }
 set status {}
 set running 0
 while {[llength $queue] || $running} {
   while {[llength $queue] && $running < $sessions_at_once} {
     set queue [lassign $queue next]
-    lassign $next side corner
-    set name [session_name $side $corner]
+    set name [session_name {*}$next]
     file delete [file join $results $name.result]
     set ::env(VIEWS_SESSION) $next
     set ::env(VIEWS_PARASITICS) [dict get $parasitics $corner]
@@ -290,50 +332,60 @@ proc read_result {name} {
 puts "views match: layout $layout, parasitics from $source, views in $views"
 puts [format "views match: largest difference of the view from the block by arc kind, limit %.0f ps" $tolerance]
 puts "views match: setup and hold are required times at the inputs, outputs are arrivals from the clock edge, latency is nominal at the registers"
-puts [format "%-6s %-11s %6s %8s %10s %10s %10s  %s" corner kind arcs missing block_ps view_ps diff_ps port]
+puts [format "views match: contexts plain (no drivers, the locked loads), locked (the locked drivers and loads), load (the locked drivers, %.0f fF on every output)" $second_load]
+puts [format "%-6s %-7s %-11s %6s %8s %10s %10s %10s  %s" corner context kind arcs missing block_ps view_ps diff_ps port]
 foreach corner $corners {
-  set block [read_result [session_name block $corner]]
-  set view [read_result [session_name view $corner]]
-  if {$block eq "" || $view eq ""} continue
-  foreach kind $kinds {
-    set block_arcs [expr {[dict exists $block $kind] ? [dict get $block $kind] : {}}]
-    set view_arcs [expr {[dict exists $view $kind] ? [dict get $view $kind] : {}}]
-    if {![dict size $block_arcs]} {
-      fail "$corner $kind: no figures from the block"
-      continue
-    }
-    set missing {}
-    set worst ""
-    set arcs 0
-    dict for {key time} $block_arcs {
-      if {![dict exists $view_arcs $key]} {
-        lappend missing $key
+  set block {}
+  set view {}
+  foreach session $sessions {
+    set block [dict merge $block [read_result [session_name block $corner $session]]]
+    set view [dict merge $view [read_result [session_name view $corner $session]]]
+  }
+  foreach {context kinds} $context_kinds {
+    foreach kind $kinds {
+      if {![dict exists $block $context] || ![dict exists $view $context]} {
+        fail "$corner $context $kind: no figures"
         continue
       }
-      set other [dict get $view_arcs $key]
-      if {![string is double -strict $time] || ![string is double -strict $other]} {
-        fail "$corner $kind $key: unparsed figure '$time' or '$other'"
+      set block_arcs [expr {[dict exists $block $context $kind] ? [dict get $block $context $kind] : {}}]
+      set view_arcs [expr {[dict exists $view $context $kind] ? [dict get $view $context $kind] : {}}]
+      if {![dict size $block_arcs]} {
+        fail "$corner $context $kind: no figures from the block"
         continue
       }
-      incr arcs
-      set difference [expr {$other - $time}]
-      if {$worst eq "" || abs($difference) > abs([lindex $worst 3])} { set worst [list $key $time $other $difference] }
-    }
-    dict for {key time} $view_arcs {
-      if {![dict exists $block_arcs $key]} { lappend missing "$key (view only)" }
-    }
+      set missing {}
+      set worst ""
+      set arcs 0
+      dict for {key time} $block_arcs {
+        if {![dict exists $view_arcs $key]} {
+          lappend missing $key
+          continue
+        }
+        set other [dict get $view_arcs $key]
+        if {![string is double -strict $time] || ![string is double -strict $other]} {
+          fail "$corner $context $kind $key: unparsed figure '$time' or '$other'"
+          continue
+        }
+        incr arcs
+        set difference [expr {$other - $time}]
+        if {$worst eq "" || abs($difference) > abs([lindex $worst 3])} { set worst [list $key $time $other $difference] }
+      }
+      dict for {key time} $view_arcs {
+        if {![dict exists $block_arcs $key]} { lappend missing "$key (view only)" }
+      }
 
-    if {$worst eq ""} {
-      fail "$corner $kind: no arc in both"
-      continue
-    }
-    lassign $worst key time other difference
-    set result [expr {abs($difference) > $tolerance || [llength $missing] ? "FAIL" : "pass"}]
-    puts [format "%-6s %-11s %6d %8d %10.1f %10.1f %+10.1f  %s  %s" $corner $kind $arcs [llength $missing] \
-      $time $other $difference $key $result]
-    if {abs($difference) > $tolerance} { incr failures }
-    if {[llength $missing]} {
-      fail "$corner $kind: arcs missing: [join [lrange $missing 0 9] {, }][expr {[llength $missing] > 10 ? " ..." : ""}]"
+      if {$worst eq ""} {
+        fail "$corner $context $kind: no arc in both"
+        continue
+      }
+      lassign $worst key time other difference
+      set result [expr {abs($difference) > $tolerance || [llength $missing] ? "FAIL" : "pass"}]
+      puts [format "%-6s %-7s %-11s %6d %8d %10.1f %10.1f %+10.1f  %s  %s" $corner $context $kind $arcs \
+        [llength $missing] $time $other $difference $key $result]
+      if {abs($difference) > $tolerance} { incr failures }
+      if {[llength $missing]} {
+        fail "$corner $context $kind: arcs missing: [join [lrange $missing 0 9] {, }][expr {[llength $missing] > 10 ? " ..." : ""}]"
+      }
     }
   }
 }

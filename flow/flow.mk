@@ -109,7 +109,7 @@ $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.def flow/gds.py
 	@grep '^gds:' $(PNR_DIR)/gds.log
 
 # hand-off views: LEF abstract, Liberty at each corner in a session of its own, netlist, SPEF and SDC;
-# the views time the ports from an SDC without driving cells, which name the slow library
+# the views time the ports from an SDC without driving cells, so that the top counts its own drivers once
 VIEWS_DIR := $(PNR_DIR)/views
 VIEW_CORNERS := ss tt ff
 views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib) $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).spef
