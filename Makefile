@@ -24,6 +24,7 @@ $(BUILD)/stamps/rtl.sum: $(RTL_FILES) FORCE ; $(stamp)
 
 include flow/flow.mk
 include checks/checks.mk
+include flow/handoff.mk
 
 # reference model's own tests
 model-test:

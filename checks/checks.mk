@@ -1,6 +1,6 @@
 # targets of the specification that the sign-off command does not measure
 CHECKS_DIR := $(BUILD)/checks
-OWN_CHECKS := check_clock_tree check_slvt_share check_scan_flush check_reset_xcheck check_views_match
+OWN_CHECKS := check_clock_tree check_slvt_share check_scan_flush check_reset_xcheck check_views_match check_abstract_match
 
 # Each check judges the final layout or netlist, or the latest stage until the flow has made
 # one, and prints which it read. A layout or netlist can be named instead.
@@ -35,6 +35,16 @@ check_views_match:
 	  VIEWS_SDC=$(VIEWS_DIR)/$(TOP)_func.sdc VIEWS_LOCKED_SDC=constraints/$(TOP)_func.sdc VIEWS_SPEF=$(PNR_DIR)/6_final.spef \
 	  SIGNOFF_PARASITICS=$(BUILD)/signoff/$(TOP)/parasitics TIMER=$(OPENROAD) \
 	  $(OPENROAD) -no_splash -exit checks/views_match.tcl
+
+# the LEF abstract against the final layout: outline, pins and their plan, obstructions
+ABSTRACT_LEF ?= $(VIEWS_DIR)/$(TOP).lef
+check_abstract_match:
+	@test -n "$(PYTHON_EXE)" || { echo "abstract match: FAIL PYTHON_EXE names no Python with the klayout module"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/abstract_match
+	@$(PYTHON_EXE) checks/abstract_match.py --top $(TOP) --lef $(ABSTRACT_LEF) --def $(PNR_DIR)/6_final.def \
+	  --gds $(PNR_DIR)/6_final.gds --kit-lefs "$(KIT_LEFS)" --stream-map $(KIT_DIR)/KLayout/asap7.lyt \
+	  > $(CHECKS_DIR)/abstract_match/run.log 2>&1; status=$$?; \
+	cat $(CHECKS_DIR)/abstract_match/run.log; exit $$status
 
 # SLVT share of the instances
 check_slvt_share:
