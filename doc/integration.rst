@@ -7,6 +7,12 @@ channels, between the controllers on the south and the coherent fabric on the
 north. The function, ports and registers are given in the Velvetleaf-IME
 specification and the Velvetleaf-IME interface specification.
 
+The figures in these notes are read from the routed layout of run r07, its
+whole sign-off and its LEF abstract, unless a figure names another run. Run
+r08 rebuilt that layout from the same inputs to the same DEF and wrote the
+Liberty views that are handed over. Figures that rest on the typical-only
+views of the memory macros are marked as estimates.
+
 Views
 -----
 
@@ -17,11 +23,13 @@ Views
    * - view
      - content
    * - GDS
-     - the routed block with the macros' layouts merged
+     - the routed block. The kit has no layout for its memory macros, so
+       their seven instances are empty cells of the LEF's outline.
    * - LEF
-     - abstract with the die outline, signal pins on M5 (north and south)
-       and M4 (west and east), supply pins on M7, and obstructions on M1 to
-       M7
+     - abstract of 192.240 x 96.120 um with signal pins on M5 (north and
+       south) and M4 (west and east), supply pins on M7, and obstructions on
+       M1 to M7 that follow the block's metal, and on the threshold-voltage
+       implant layers
    * - Liberty, SS
      - 0.63 V, 100 C
    * - Liberty, TT
@@ -37,105 +45,322 @@ Views
      - the block's constraints for the modes ``func`` and ``shift``
 
 Each Liberty view is built from the routed block with its extracted
-parasitics, one corner per session. Its port arcs and its clock latency must
-agree with the block's own timing in the same context within 5 ps, and the
-project's view check compares them at every corner. The LEF is checked
-against the layout by sign-off, for size, pins and obstructions. The results
-stand in the run records of the release build.
+parasitics, one corner per session, from constraints without driving cells.
+Its port arcs and its clock latency must agree with the block's own timing in
+the same context within 5 ps, and the project's view check compares them at
+every corner (Velvetleaf-IME timing views and their check). The views of r09
+agree within 4.4 ps on every port arc and within 0.1 ps in clock latency at
+every corner. The project's abstract check holds the LEF to the final layout
+for its size, every pin's layer and box, the pin plan, the matched offsets
+north and south, and the metal that its obstructions must cover.
 
 Placement
 ---------
 
-The macro is a rectangle of aspect 2:1 with the long edges north and south.
-The floorplan of the trial synthesis at commit 09ba7da makes it
-192.240 x 96.120 um, with a core of 187.920 x 93.960 um. The size follows the
-synthesized area, so the LEF of each release gives the final figure. The
-block is placed in R0 or MY, so that north stays north.
+Outline and orientation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The macro is a rectangle of 192.240 x 96.120 um with the long edges north and
+south, the outline frozen with the RTL at commit 09ba7da. The core is inset
+2.16 um east and west and 1.08 um north and south.
+
+R0 is the orientation of the LEF. In it the bit indices of every bus rise
+from west to east on both long edges, and the controller and fabric ports of
+each channel pair must present their bits in that order at the same x
+offsets, so that the buses run straight across the channels.
+
+MY mirrors the block about its vertical axis. North stays north, and each
+south pin stays below its north twin, because both edges mirror together, so
+the matched pins survive. The bit order is reversed on both edges (bit 0 at
+the east end), the APB pins move to the east edge and the scan pins to the
+west, and ``clk`` lands at x 96.132. An MY instance therefore suits only a
+controller and fabric port whose bits also descend from west to east. Against
+ascending ports each 256-bit bus would have to cross itself in the channel.
+MX and R180 turn the fabric pins toward the controller, and R90 and R270 put
+the long edges east and west, so none of them is allowed. The LEF states no
+symmetry, so a placer that honours it keeps R0, and an MY instance must be
+placed explicitly.
+
+Pins
+~~~~
+
+Every pin is a 0.024 x 0.300 um rectangle at the die edge. The north and
+south pins sit on the M5 tracks (x = 0.012 + 0.048n um from the instance's
+lower left corner) and the west and east pins on the M4 tracks
+(y = 0.012 + 0.048n um).
 
 .. list-table::
    :header-rows: 1
 
    * - edge
-     - pins
      - layer
+     - pins
+     - place (um, R0)
    * - north
-     - ``fab_*``, towards the fabric
      - M5
+     - ``fab_*``, 323
+     - x 2.316 to 189.948
    * - south
-     - ``mc_*``, ``clk`` and ``rst_n``, towards the controller
      - M5
+     - ``mc_*``, ``clk``, ``rst_n``, 326
+     - x 2.316 to 189.948
    * - west
-     - ``apb_*``
      - M4
+     - ``apb_*``, 83
+     - y 28.140 to 67.500, 0.48 apart
    * - east
-     - ``scan_*``
      - M4
+     - ``scan_*``, 41
+     - y 3.324 to 93.612
 
-The pin order is matched. Each plaintext bit leaves the north edge at the x
-offset where its return bit enters the south edge, and each request bit leaves
-the south edge at the x offset where it entered the north edge. More
-generally, each south pin named ``mc_X`` sits below the north pin named
-``fab_X``. Bit indices rise from west to east (from east to west in MY). The
-chip can therefore route the return and request buses straight across the
-channels to the controller and the fabric. ``clk`` is at the centre of the
-south edge.
+The pin order is matched. Every south pin named ``mc_X`` sits at the x offset
+of the north pin named ``fab_X``, which holds for every such pair in the LEF.
+Each plaintext bit therefore leaves the north edge above its return bit, and
+each request bit leaves the south edge below the place where it entered the
+north edge. The groups along both long edges are these:
 
-Four instances side by side need a routing channel between neighbours for the
-APB and scan nets on the west and east edges, because the block obstructs M1
-to M7 over its whole area. An x pitch between instances that is a multiple of
-10 um keeps their M7 straps on one pattern.
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - x (um, R0)
+     - order from west to east
+   * - lane 0 data
+     - 2.316 to 19.644
+     - bits 0 to 63
+   * - lane 1 data
+     - 19.884 to 37.164
+     - bits 64 to 127
+   * - request
+     - 55.356 to 93.852
+     - valid, ready, ``addr[0]`` to ``addr[39]``, ``tag[0]`` to
+       ``tag[7]``, ``kid[0]`` to ``kid[5]``
+   * - ``rst_n``, ``clk``, ``mc_rsp_ready`` (south only)
+     - 95.148, 96.108, 97.068
+     -
+   * - return control
+     - 98.028 to 107.628, 0.96 apart
+     - valid, ``tag[0]`` to ``tag[7]``, last, err
+   * - lane 2 data
+     - 155.004 to 172.332
+     - bits 128 to 191
+   * - lane 3 data
+     - 172.620 to 189.948
+     - bits 192 to 255
+
+The APB pins rise from south to north in the order ``apb_clk``,
+``apb_rst_n``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``,
+``apb_pwdata`` and ``apb_prdata`` (each from bit 0), ``apb_pready`` and
+``apb_pslverr``. The scan pins are listed under Scan.
+
+Instance pitch
+~~~~~~~~~~~~~~
+
+The chip routes no signal over the block, whose M1 to M7 are its own and
+whose M8 and M9 carry only the chip's power grid, so the APB and scan nets are
+wired in the channels between the instances. With every instance in R0, each
+channel holds the scan pins of the instance to its west and the APB pins of
+the instance to its east. The width is derived for the worst cross-section,
+in which every net runs the whole channel to its north end, toward the
+fabric.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - item
+     - value
+   * - nets leaving into one channel
+     - 83 APB and 41 scan, 124
+   * - vertical tracks beside the M4 pins
+     - M3 at 0.036 um and M5 at 0.048 um, 48.6 per um. M7 stays free for
+       the chip.
+   * - share of the tracks used
+     - one half, for the via where each M4 stub turns and for the router's
+       detours
+   * - wiring width
+     - 124 / (0.5 x 48.6) = 5.10 um
+   * - clearance to the blocks
+     - the blocks' M5 obstructions come within 0.048 um and their M3
+       obstructions within 0.144 um of the die edge, so about one track on
+       each side, 0.1 um
+   * - least gap
+     - 5.2 um
+   * - recommended gap
+     - 7.68 um (160 M5 tracks)
+   * - instance pitch
+     - 199.920 um (4,165 M5 tracks)
+   * - four instances, first origin to last east edge
+     - 3 x 199.920 + 192.240 = 792.000 um
+
+The recommended gap leaves half as much again as the least gap. West of the
+first instance and east of the last, the same count gives 3.4 um for the 83
+APB nets and 1.7 um for the 41 scan nets, plus the clearance.
+
+The pitch is a whole number of M5 tracks, so that the pins of every instance
+fall on the chip's tracks. An instance in R0 needs its x and y origin on a
+multiple of 0.048 um. Mirroring puts the pins 0.036 um past a multiple of
+0.048 um from the origin, so an MY instance needs its x origin 0.024 um past
+such a multiple. A pitch of exactly 200 um would keep the M7 straps of all
+four instances on one 10 um pattern, but it puts the pins of the second and
+third instance 0.032 and 0.016 um off the tracks. At 199.920 um the M7 straps
+of each instance sit 0.08 um west of its neighbour's pattern, which does not
+matter, because the chip's M8 straps cross them anywhere along their length.
+
+Alternating R0 and MY does not narrow the row. It puts 166 APB nets into one
+channel (6.8 um of wiring) and 82 scan nets into the next (3.4 um), and it
+reverses the bit order of every second instance.
 
 Power
 -----
 
-The block's supply pins are its M7 straps, which run the full height of the
-core. VDD and VSS straps each repeat every 10.0 um, offset by 5.0 um from each
-other. The chip's M8 straps must cross them at a pitch of 10 um or finer, with
-a via at each crossing, and M9 sits above. M8 and M9 carry no signal of the
-block.
+The block's supply pins are its M7 straps. Below them the grid has M5 and M6
+straps and follow-pin rails on M1 and M2. The positions are from the lower
+left corner of the instance in R0, as the floorplan script builds the grid
+and the DEF's special nets of r07 hold it.
 
-Below M7 the block's grid has M5 and M6 straps and M1 and M2 rails. Its
-static IR drop is at most 2.5% of the supply on each rail at the workload's
-power, measured from the M7 pins. The drop in the chip's grid down to those
-pins comes on top of it and is part of the chip's budget. The block's
-power is given by its sign-off run, with 2 mW counted for each
-``fakeregfile_128x64`` and 3 mW for the key table.
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - net
+     - centres (um)
+     - width (um)
+     - pitch (um)
+   * - M7, vertical, y 1.071 to 95.049 (supply pins)
+     - VSS
+     - x 4.660 to 184.660, 19 straps
+     - 0.544
+     - 10.0
+   * - M7, vertical, y 1.071 to 95.049 (supply pins)
+     - VDD
+     - x 9.660 to 189.660, 19 straps
+     - 0.544
+     - 10.0
+   * - M6, horizontal
+     - VSS, VDD
+     - y 2.080 and 2.464 to 93.880 and 94.264, 18 straps each
+     - 0.288
+     - 5.4
+   * - M5, vertical
+     - VSS, VDD
+     - x 3.160 and 3.352 to 186.760 and 186.952, 36 straps each
+     - 0.120
+     - 5.4
+   * - M1, M2
+     - VSS, VDD
+     - on the row boundaries, alternating
+     - 0.018
+     - 0.54
+
+VDD and VSS straps on M7 alternate 5.0 um apart. The M5 straps also join the
+macros' M4 supply pins.
+
+Over the block the chip must run VDD and VSS straps on M8 that cross every M7
+strap of their own net, at a pitch of 10 um or finer for each net, with a via
+at every crossing, and its M9 grid above them. No other wire of the chip may
+lie over the block. The LEF obstructs M1 to M7 shape by shape, so a router
+could find free tracks there, but the block's timing and its views assume no
+wire of the chip above it. Sign-off fed the block's IR-drop analysis at
+exactly such crossings, with M8 VDD straps at y 5 to 95 um and M8 VSS straps
+at y 10 to 90 um, each every 10 um, which gives 190 VDD and 171 VSS feed
+points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, sign-off r07
+     - value
+   * - static IR drop, VDD (estimate)
+     - 1.57%, 11.0 mV
+   * - static IR drop, VSS (estimate)
+     - 1.49%, 10.4 mV
+   * - power over the workload window, TT (estimate)
+     - 92.5 mW, 53.2 mW of it in the macros
+   * - supply current at 0.70 V
+     - about 132 mA an instance, 528 mA for four
+
+The drop is measured from the M7 pins, with 2 mW counted for each
+``fakeregfile_128x64`` and 3 mW for the key table. The drop in the chip's
+grid down to those pins comes on top of it. If the chip holds the sum of the
+two levels to 2.5% of 0.70 V (17.5 mV), its own grid may drop 6.5 mV (0.93%)
+on VDD and 7.1 mV (1.01%) on VSS at each instance.
 
 Clocks and timing
 -----------------
+
+Clock entry and latency
+~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
 
    * - clock
      - pin
+     - layer
+     - place (um, R0)
      - ``func``
      - ``shift``
    * - ``clk``
-     - south centre
+     - south edge, centre
+     - M5
+     - x 96.108
      - 0.941 ns
      - 10 ns
    * - ``apb_clk``
-     - west
+     - west edge, lowest APB pin
+     - M4
+     - y 28.140
      - 10 ns, asynchronous to ``clk``
      - 10 ns
 
 The block's clock targets are an insertion delay from the clock pin to its
-registers of at most 350 ps at every corner and at most 80 ps of skew. The
-Liberty views give the insertion delay as the clock pin's latency, and the
-chip's clock tree balances the four instances, the controllers and the fabric
-with that latency. On the routed layout of run r07 the project's clock script
-measured at most 322.3 ps of insertion delay and 77.0 ps of skew, both at SS.
-The Liberty views state the clock latency of the block's own timing, and their
-port arcs agree with it within 5 ps at TT and FF. At SS the setup arc of
-``apb_psel`` is 8.1 ps early and the hold arc of ``mc_req_ready`` 5.6 ps late,
-so paths through those two ports should be timed flat at SS until the views
-agree there too.
+registers of at most 350 ps at every corner and at most 80 ps of skew. On the
+routed layout of run r07 the project's clock script measured at most 322.3 ps
+of insertion delay and 77.0 ps of skew, both at SS.
 
-``scan_en`` is held at 0 in functional operation, and ``shift`` holds it at 1
-with both clocks at 10 ns. The block has 20 scan chains. Chain 0
-(``scan_in[0]`` to ``scan_out[0]``) is in the ``apb_clk`` domain and chains 1
-to 19 are in the ``clk`` domain, with at most 400 flops each.
+The chip's clock tree balances the four instances, the controllers and the
+fabric with the latency that the Liberty views state at the clock pins. The
+maximum is the latest register clock pin. The minimum is the earliest clock
+pin of any kind, which is a tag-state macro's, because the macros' clock pins
+hang early on the tree by design (Velvetleaf-IME specification, section
+Clocking). The table gives the views of r09 for a rising edge at 0 ps input
+transition. They agree with the block's own timing within 0.1 ps. The tables
+rise with the transition at the pin, the ``clk`` maximum by 11.5, 9.6 and
+7.6 ps at 40 ps (SS, TT, FF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` max (ps)
+     - ``clk`` min (ps)
+     - ``apb_clk`` max (ps)
+     - ``apb_clk`` min (ps)
+   * - SS
+     - 286.6
+     - 150.3
+     - 116.8
+     - 108.4
+   * - TT
+     - 215.5
+     - 109.8
+     - 86.1
+     - 80.1
+   * - FF
+     - 175.5
+     - 86.4
+     - 69.2
+     - 64.0
+
+The port budgets below count from the mean clock arrival at the registers.
+With the constraints' drivers (``BUFx4_ASAP7_75t_R`` on ``clk``,
+``BUFx2_ASAP7_75t_R`` on ``apb_clk``), sign-off of r07 measured that mean at
+259.5, 188.1 and 148.0 ps for ``clk`` and 147.8, 105.0 and 81.0 ps for
+``apb_clk`` (SS, TT, FF).
+
+Timing at the ports
+~~~~~~~~~~~~~~~~~~~
 
 The block was timed with the external delays below, counted from the mean
 clock arrival at its registers, with a minimum of 0 ps. The chip's paths to
@@ -166,6 +391,100 @@ and from each edge must fit within them.
 In ``shift`` every port has 5 ns of input and output delay from its own
 clock, with ``BUFx2_ASAP7_75t_R`` as the driver and 5 fF of load.
 
+The Liberty views of r09 agree with the block's own timing within 4.4 ps on
+every port arc at every corner, with the locked drivers and loads as well as
+with ideal ports. With a driver, the view sees a port as its lumped pin
+capacitance, so its hold arcs read up to 3.7 ps early, and the top should keep
+4 ps of hold margin at the block's inputs (Velvetleaf-IME timing views and
+their check).
+
+Hold margin
+~~~~~~~~~~~
+
+Sign-off of r07 met hold with the 8 ps hold uncertainty in both modes at
+every corner. Paths that touch the memory macros are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - worst hold slack (ps)
+     - SS
+     - TT
+     - FF
+   * - inside the block, ``func`` and ``shift``
+     - +31.9
+     - +18.2
+     - +10.9
+   * - from an input port (``fab_req_addr[0]``), ``func``
+     - +47.5
+     - +27.2
+     - +18.1
+   * - to an output port, ``func``
+     - +89.0
+     - +62.6
+     - +46.4
+
+Flat timing of a block inside its top has read hold inside the block 4 to
+6 ps worse than the block timed alone (the sign-off command's closing notes,
+ASAP7). A flat run of the chip at FF should therefore show +4.9 to +6.9 ps on
+the worst path inside an instance, and the chip must keep every path inside
+each instance at 0 ps or more with the same 8 ps uncertainty. The hand-off
+SPEF serves for the flat run. Read with the layout of r07 at FF, it gives
++11.3 ps inside the block against sign-off's +10.9 ps.
+
+Scan
+----
+
+The block has 20 scan chains of SDFH flops, which have an inverting output
+only, so each stage inverts. A chain of odd length returns the complement of
+the bits shifted in, and a chain of even length returns them true. The
+lengths are those of the stitch of r07, and the scan flush of r07 passed
+every chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+     - output
+     - pins on the east edge (y, um)
+   * - 0
+     - ``apb_clk``
+     - 87
+     - inverted
+     - ``scan_in[0]`` 93.132, ``scan_out[0]`` 93.612
+   * - 1 to 6, 8 to 12, 14 to 18
+     - ``clk``
+     - 365
+     - inverted
+     - ``scan_out[k]`` at 3.324 + 4.944 (k - 1), ``scan_in[k]`` 0.48 above
+   * - 7, 13, 19
+     - ``clk``
+     - 366
+     - true
+     - by the same rule
+   * - ``scan_en``
+     - both
+     -
+     -
+     - 49.308
+
+Chain k (1 to 19) runs through the k-th band of flops from the south, so its
+two pins sit at the band's height. A full load takes 366 shift cycles, 3.66 us
+at 10 ns.
+
+``scan_en`` is held at 0 in functional operation. In ``shift`` it is timed as
+an input of both clocks at 10 ns with the tester's budget, so its edges into
+and out of capture are checked at every scan flop and clock gate. It must
+change no earlier than the block's mean clock arrival after a shift-clock edge
+and settle within 5 ns of it. On the layout of r07 with sign-off's extraction
+(run r10), ``scan_en`` drives 7,117 pins (7,025 scan flops and 92 clock gates)
+and reaches them 224 to 1,446 ps after its pin at SS and 119 to 771 ps at FF.
+Its worst setup slack is +3,258 ps at SS and its worst hold slack +78.0 ps at
+FF. Because the tree takes longer than one core period, ``scan_en`` may change
+only between shift-clock edges, never at the functional period.
+
 Resets
 ------
 
@@ -174,7 +493,8 @@ at any time. They are synchronized inside the block. Each must be held for its
 minimum length with both clocks running, 48 ``clk`` cycles for ``rst_n`` and
 4 ``apb_clk`` cycles for ``apb_rst_n``. Either may be asserted alone.
 ``apb_rst_n`` is the reset of the APB bus, so the APB master is reset with
-it.
+it. Each instance can be reset alone, and software programs the keys of each
+instance separately.
 
 Rules for the controller and the fabric
 ---------------------------------------
@@ -187,16 +507,19 @@ The controller must keep these rules for each instance:
   request,
 - it waits for ``mc_rsp_ready``,
 - while ``rst_n`` is asserted, it discards all reads that it has taken from
-  this engine and all return beats that it holds for it, so that no beat of
-  an earlier read remains when ``rst_n`` rises.
+  this instance and all return beats that it holds for it, including a
+  request that it takes at the first edge in reset, so that no beat of an
+  earlier read remains when ``rst_n`` rises.
 
-The last rule is needed because a tag carries no record of the reset, so the
-block cannot detect a stale beat. If the rule is broken, a stale beat leaves
-with ``fab_rsp_err`` set, which the fabric takes as a false error on a reused
-tag. If the beat arrives after the reused tag's new mask has been written, it
-is decrypted with the new line's keys and leaves as good data. A controller
-that needs more than 48 cycles to discard its reads must be given a longer
-reset.
+The last rule is stated in the Velvetleaf-IME interface specification,
+section Resets, Rules around a core reset. It is needed because a tag carries
+no record of the reset, so the block cannot detect a stale beat. If the rule
+is broken, a stale beat leaves with ``fab_rsp_err`` set, which the fabric
+takes as a false error on a reused tag. If the beat arrives after the reused
+tag's new mask has been written, it is decrypted with the new line's keys and
+leaves as good data, and being a last beat it clears the tag's flag, so the
+new line's own beats leave with the error. A controller that needs more than
+the 48-cycle minimum to discard its reads must be given a longer reset.
 
 The fabric must keep these rules:
 
@@ -205,8 +528,6 @@ The fabric must keep these rules:
 - it reissues a tag only from the edge at which it samples the tag's last
   plaintext beat,
 - it retires all tags that it has outstanding at the instance when
-  ``rst_n`` is asserted, and ignores ``fab_rsp_valid`` while ``rst_n`` is
-  asserted.
-
-Software programs the keys of each instance separately, and each instance
-can be reset alone.
+  ``rst_n`` is asserted, including requests that the block took at the two
+  edges before the reset took effect, and ignores ``fab_rsp_valid`` while
+  ``rst_n`` is asserted.
