@@ -56,3 +56,80 @@ reason = "held stable while the request is high; the core side loads them only a
 scheme = "qualified"
 from = ["u_cfg.cross_slverr", "u_cfg.cross_rdata"]
 reason = "held stable while the acknowledge is high; the APB side loads them only after its synchronized acknowledge rises"
+
+# faults of the own checks
+[[fault]]
+name = "clock_leaf_delay_cell"
+build = "openroad -no_splash -exit tests/faults/clock_tree_delay_cell.tcl"
+command = "make check_clock_tree"
+says = "func SS clk misses insertion, skew"
+needs = ["build/pnr/6_final.def"]
+release = true
+
+[[fault]]
+name = "port_register_delay_cell"
+build = "env FAULT_SINKS='g_lane*.u_lane.block_e1*' openroad -no_splash -exit tests/faults/clock_tree_delay_cell.tcl"
+command = "make check_clock_tree"
+says = "port registers: latest"
+needs = ["build/pnr/6_final.def"]
+release = true
+
+[[fault]]
+name = "slvt_lanes"
+build = "tclsh tests/faults/slvt_share_lanes.tcl"
+command = "make check_slvt_share"
+says = "SLVT share: FAIL"
+needs = ["build/pnr/6_final.def"]
+
+[[fault]]
+name = "scan_dropped_flop"
+build = "tclsh tests/faults/scan_flush_dropped_flop.tcl"
+command = "make check_scan_flush"
+says = "scan flush: 19 passed, 1 failed"
+needs = ["build/pnr/6_final.v", "build/checks/cells/asap7_cells.v"]
+
+[[fault]]
+name = "reset_off_output_gate"
+build = "tclsh tests/faults/reset_xcheck_output_gate.tcl"
+command = "make check_reset_xcheck"
+says = "fab_rsp_last unknown in"
+needs = ["build/pnr/6_final.v", "build/checks/cells/asap7_cells.v"]
+
+[[fault]]
+name = "view_arc_moved"
+build = "tclsh tests/faults/views_match_moved_arc.tcl"
+command = "make check_views_match"
+says = "fab_rsp_valid rise  FAIL"
+needs = [
+  "build/pnr/6_final.def",
+  "build/pnr/6_final.spef",
+  "build/pnr/views/velvetleaf_ime.v",
+  "build/pnr/views/velvetleaf_ime_ss.lib",
+  "build/pnr/views/velvetleaf_ime_tt.lib",
+  "build/pnr/views/velvetleaf_ime_ff.lib",
+]
+release = true
+
+# The floorplan check holds the placed stages as they are (make -o), because make remakes them
+# after any change to the sources since the last layout run and would overwrite the planted fault.
+[[fault]]
+name = "key_table_turned"
+build = "tclsh tests/faults/floorplan_turned_macro.tcl"
+command = "make -o build/pnr/2_scan_swap.def -o build/pnr/5_place.def check_floorplan"
+says = "macro u_key_table.u_sram.u_macro in R180, planned R0"
+needs = ["build/pnr/2_scan_swap.def", "build/pnr/5_place.def"]
+
+[[fault]]
+name = "apb_pin_east"
+build = "tclsh tests/faults/floorplan_pin_edge.tcl"
+command = "make -o build/pnr/2_scan_swap.def -o build/pnr/5_place.def check_floorplan"
+says = "port apb_pready on the east edge, planned west"
+needs = ["build/pnr/2_scan_swap.def", "build/pnr/5_place.def"]
+
+[[fault]]
+name = "abstract_moved_pin"
+build = "tclsh tests/faults/abstract_moved_pin.tcl"
+command = "make check_abstract_match"
+says = "FAIL pin fab_rsp_data[100] moved"
+needs = ["build/pnr/6_final.def", "build/pnr/6_final.gds", "build/pnr/views/velvetleaf_ime.lef"]
+release = true
