@@ -32,7 +32,7 @@ check_clock_tree:
 # and again with the locked port drivers of the functional constraints
 check_views_match:
 	TOP=$(TOP) VIEWS_DIR=$(VIEWS_DIR) VIEWS_RESULTS=$(CHECKS_DIR)/views_match VIEWS_LAYOUT=$(PNR_DIR)/6_final.def \
-	  VIEWS_SDC=$(VIEWS_DIR)/$(TOP)_func.sdc VIEWS_LOCKED_SDC=constraints/$(TOP)_func.sdc VIEWS_SPEF=$(PNR_DIR)/6_final.spef \
+	  VIEWS_SDC=$(VIEWS_DIR)/$(TOP)_func.sdc VIEWS_LOCKED_SDC=constraints/$(TOP)_func.sdc VIEWS_SPEF=$(VIEWS_DIR)/$(TOP).spef \
 	  SIGNOFF_PARASITICS=$(BUILD)/signoff/$(TOP)/parasitics TIMER=$(OPENROAD) \
 	  $(OPENROAD) -no_splash -exit checks/views_match.tcl
 

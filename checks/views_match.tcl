@@ -249,7 +249,7 @@ puts $file endmodule
 close $file
 
 # the sign-off run's parasitics of the final layout where they are newer than it, else the
-# flow's extraction that the views were written from
+# extraction that the views were written from
 set signoff_dir $::env(SIGNOFF_PARASITICS)
 set parasitics {}
 foreach corner $corners {
@@ -271,7 +271,7 @@ if {[dict size $parasitics] == [llength $corners]} {
     exit 1
   }
   foreach corner $corners { dict set parasitics $corner $spef }
-  set source "the flow's extraction $spef"
+  set source "the extraction $spef that the views were written from"
 }
 
 set executable $::env(TIMER)

@@ -119,13 +119,19 @@ $(VIEWS_DIR)/$(TOP)_func.sdc: constraints/$(TOP)_func.sdc constraints/$(TOP)_com
 	cp constraints/$(TOP)_common.sdc $(VIEWS_DIR)/
 	sed '/set_driving_cell/d' $< > $@
 
-$(VIEWS_DIR)/$(TOP)_%.lib: $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.spef $(VIEWS_DIR)/$(TOP)_func.sdc $(FLOW_CORNERS) flow/views.tcl $(PNR_VIEWS_HOOK)
+# The views are written from the extraction that sign-off makes of the final layout, by OpenROAD
+# with the platform's cut resistance; the router's own extraction has none and came out faster.
+$(VIEWS_DIR)/$(TOP).spef: $(PNR_DIR)/6_final.def flow/extract.tcl flow/libraries.tcl
+	@mkdir -p $(VIEWS_DIR)
+	TOP=$(TOP) DEF=$< SPEF=$@ $(OPENROAD) -no_splash -exit flow/extract.tcl > $(VIEWS_DIR)/extract.log 2>&1 \
+	  || { rm -f $@; tail -20 $(VIEWS_DIR)/extract.log; exit 1; }
+	@grep '^extract:' $(VIEWS_DIR)/extract.log
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(PNR_DIR)/6_final.odb $(VIEWS_DIR)/$(TOP).spef $(VIEWS_DIR)/$(TOP)_func.sdc $(FLOW_CORNERS) flow/views.tcl $(PNR_VIEWS_HOOK)
 	$(FLOW_ENV) SDC=$(VIEWS_DIR)/$(TOP)_func.sdc CORNER=$* VIEWS_DIR=$(VIEWS_DIR) STAGE_HOOK=$(PNR_VIEWS_HOOK) \
 	  $(PNR_RUN) flow/views.tcl > $(VIEWS_DIR)/$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/$*.log; exit 1; }
 
 $(VIEWS_DIR)/$(TOP).v: $(PNR_DIR)/6_final.v
-	cp $< $@
-$(VIEWS_DIR)/$(TOP).spef: $(PNR_DIR)/6_final.spef
 	cp $< $@
 
 # picture of the final layout
