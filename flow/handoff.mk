@@ -28,82 +28,18 @@ handoff_signed_inputs: $(HANDOFF_SIGNOFF)/report.json | $(HANDOFF_WORK)
 	@sha256sum --check --quiet $(HANDOFF_WORK)/signoff_inputs.sha256 || { \
 	  echo "handoff: FAIL these files differ from the ones that sign-off in $(HANDOFF_SIGNOFF) judged"; exit 1; }
 
-# Each mode's constraints resolved by the timer on the final layout with sign-off's parasitics
-# at all three corners, so that the port budgets name the register nearest the mean clock
-# arrival at every corner and integration needs no sign-off helper to read them.
-define handoff_sdc_script
-source flow/corners.tcl
-set_thread_count 1
-define_corners {*}$$corner_names
-foreach corner $$corner_names {
-  foreach lib [corner_libraries [dict get $$corner_tags $$corner]] { read_liberty -corner $$corner $$lib }
-}
-read_lef $$tech_lef
-foreach lef $$cell_lefs { read_lef $$lef }
-foreach macro $$macro_masters { read_lef $$platform/lef/$$macro.lef }
-read_def $$::env(HANDOFF_LAYOUT)
-foreach corner $$corner_names { read_spef -corner $$corner $$::env(HANDOFF_SPEF_[string toupper $$corner]) }
-
-set ::clock_tree_built 1
-read_sdc $$::env(HANDOFF_MODE_SDC)
-if {![array exists ::clock_arrival::chosen]} { error "no port budget was resolved to a register" }
-
-# The reference registers, and the mean register arrival that sign-off measured in the same
-# mode. Stock timing views stop the clock at a gate whose test enable is held at 1, so a mean
-# without the gated registers would shift every port budget.
-package require json
-set in [open $$::env(HANDOFF_SIGNOFF_REPORT)]
-set figures [dict get [json::json2dict [read $$in]] figures]
-close $$in
-set notes {}
-foreach key [lsort [array names ::clock_arrival::chosen]] {
-  lassign [split $$key ,] clock label
-  lassign [::clock_arrival::measure $$clock] name pins means
-  set arrivals {}
-  dict for {corner time} [dict get $$pins $$::clock_arrival::chosen($$key)] {
-    set mean [expr {1e12 * [dict get $$means $$corner]}]
-    set figure clock_arrival_$${clock}_$$::env(HANDOFF_MODE)_[string toupper $$corner]_ns
-    if {![dict exists $$figures $$figure]} { error "sign-off has no figure $$figure" }
-    set signed [expr {1e3 * [dict get $$figures $$figure]}]
-    if {abs($$mean - $$signed) > 1.0} {
-      error [format "mean arrival of %s at %s is %.1f ps here, %.1f ps in sign-off" $$clock $$corner $$mean $$signed]
-    }
-    lappend arrivals [format "%s %.1f ps (register %+.1f)" $$corner $$mean [expr {1e12 * $$time - $$mean}]]
-  }
-  lappend notes "$$clock budgets from $$label, mean register arrival [join $$arrivals {, }]"
-}
-
-with_output_to_variable units { report_units }
-if {![regexp {time 1(\S+)} $$units -> time_unit] || ![regexp {capacitance 1(\S+)} $$units -> load_unit]} {
-  error "units not found in: $$units"
-}
-set body $$::env(HANDOFF_OUT).body
-write_sdc -digits 3 $$body
-set in [open $$body]
-set text [read $$in]
-close $$in
-set out [open $$::env(HANDOFF_OUT) w]
-puts $$out "# mode $$::env(HANDOFF_MODE) of $$::env(TOP), from $$::env(HANDOFF_MODE_SDC) on $$::env(HANDOFF_LAYOUT)"
-foreach note $$notes { puts $$out "# $$note" }
-puts $$out "set_units -time $$time_unit -capacitance $$load_unit"
-puts -nonewline $$out $$text
-close $$out
-file delete $$body
-puts "handoff sdc: $$::env(HANDOFF_MODE) [join $$notes {; }]"
-endef
 
 $(HANDOFF_WORK):
 	mkdir -p $@
 
-$(HANDOFF_WORK)/write_sdc.tcl: export HANDOFF_SDC_SCRIPT = $(handoff_sdc_script)
-$(HANDOFF_WORK)/write_sdc.tcl: flow/handoff.mk | $(HANDOFF_WORK)
-	printenv HANDOFF_SDC_SCRIPT > $@
-
+# Each mode's constraints resolved by the timer on the final layout with sign-off's parasitics
+# at all three corners, so that the port budgets name the register nearest the mean clock
+# arrival at every corner and integration needs no sign-off helper to read them.
 $(HANDOFF_WORK)/$(TOP)_%.sdc: $(PNR_DIR)/6_final.def constraints/$(TOP)_%.sdc constraints/$(TOP)_common.sdc \
-  $(FLOW_CORNERS) $(HANDOFF_SPEFS) $(HANDOFF_SIGNOFF)/report.json $(HANDOFF_WORK)/write_sdc.tcl | handoff_signed_inputs
+  $(FLOW_CORNERS) $(HANDOFF_SPEFS) $(HANDOFF_SIGNOFF)/report.json flow/handoff_sdc.tcl | handoff_signed_inputs $(HANDOFF_WORK)
 	TOP=$(TOP) HANDOFF_MODE=$* HANDOFF_LAYOUT=$(PNR_DIR)/6_final.def HANDOFF_MODE_SDC=constraints/$(TOP)_$*.sdc \
 	  $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_SPEF_$(corner)=$(HANDOFF_SIGNOFF)/parasitics/$(corner).spef) \
-	  HANDOFF_SIGNOFF_REPORT=$(HANDOFF_SIGNOFF)/report.json HANDOFF_OUT=$@ $(OPENROAD) -no_splash -exit $(HANDOFF_WORK)/write_sdc.tcl > $(HANDOFF_WORK)/$*_sdc.log 2>&1 \
+	  HANDOFF_SIGNOFF_REPORT=$(HANDOFF_SIGNOFF)/report.json HANDOFF_OUT=$@ $(OPENROAD) -no_splash -exit flow/handoff_sdc.tcl > $(HANDOFF_WORK)/$*_sdc.log 2>&1 \
 	  || { rm -f $@; tail -20 $(HANDOFF_WORK)/$*_sdc.log; exit 1; }
 	@grep '^handoff sdc:' $(HANDOFF_WORK)/$*_sdc.log
 
@@ -152,12 +88,12 @@ handoff: $(PNR_DIR)/6_final.gds views $(HANDOFF_SDCS) $(HANDOFF_TIMING) $(HANDOF
 # manifest: every file with its digest, the commit and the state of the work tree
 	@tab=$$(printf '\t'); commit=$$(git rev-parse HEAD) || exit 1; changed=$$(git status --porcelain | wc -l); \
 	verdict=$$(python3 -c "import json; report = json.load(open('$(HANDOFF_SIGNOFF)/report.json')); print(report['verdict'], 'release' if report['release'] else 'not release')"); \
-	flow_spef=$$(cmp -s $(PNR_DIR)/6_final.spef $(word 1,$(HANDOFF_SPEFS)) && echo "equal to" || echo "differs from"); \
+	views_spef=$$(diff -I '^\*DATE' $(VIEWS_DIR)/$(TOP).spef $(word 1,$(HANDOFF_SPEFS)) > /dev/null && echo "equal to" || echo "differs from"); \
 	{ echo "# $(TOP) hand-off, built $$(date -u +%Y-%m-%dT%H:%M:%SZ)"; \
 	  echo "# commit $$commit, work tree $$([ $$changed -eq 0 ] && echo clean || echo "with $$changed changed or untracked paths")"; \
 	  git status --porcelain | sed 's/^/#   /'; \
 	  echo "# sign-off $(HANDOFF_SIGNOFF): $$verdict, of this layout, netlist and constraints"; \
-	  echo "# the Liberty views were written from the flow's extraction ($(PNR_DIR)/6_final.spef), which $$flow_spef sign-off's"; \
+	  echo "# the Liberty views were written from $(VIEWS_DIR)/$(TOP).spef, which apart from its date $$views_spef sign-off's extraction"; \
 	  sed 's/^/# open: /' signoff/pending; \
 	  echo "file$${tab}sha256$${tab}bytes$${tab}content"; \
 	  while IFS="$$tab" read -r path content; do \
