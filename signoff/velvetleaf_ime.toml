@@ -102,7 +102,7 @@ command = "make check_views_match"
 says = "fab_rsp_valid rise  FAIL"
 needs = [
   "build/pnr/6_final.def",
-  "build/pnr/6_final.spef",
+  "build/pnr/views/velvetleaf_ime.spef",
   "build/pnr/views/velvetleaf_ime.v",
   "build/pnr/views/velvetleaf_ime_ss.lib",
   "build/pnr/views/velvetleaf_ime_tt.lib",
