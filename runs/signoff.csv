@@ -7,13 +7,13 @@ velvetleaf_ime,bench_workload_window_start_ns,5463.4
 velvetleaf_ime,cell_area_um2,7693.41
 velvetleaf_ime,core_area_um2,17657
 velvetleaf_ime,die_area_um2,18478.1
-velvetleaf_ime,excepted_endpoints,324
-velvetleaf_ime,exceptions,10
+velvetleaf_ime,excepted_endpoints,14558
+velvetleaf_ime,exceptions,9
 velvetleaf_ime,hold_slack_ns,0.010945
 velvetleaf_ime,max_delays_ns,10.941
 velvetleaf_ime,period_ns,0.941
 velvetleaf_ime,power_mw,92.4931
 velvetleaf_ime,setup_slack_ns,0.125157
 velvetleaf_ime,synth_cells,37417
-velvetleaf_ime,timed_endpoints,30528
+velvetleaf_ime,timed_endpoints,37645
 velvetleaf_ime,wire_length_um,319711
