@@ -2,11 +2,12 @@ Velvetleaf-IME timing views and their check
 ===========================================
 
 The routed macro ``velvetleaf_ime`` is handed over with a Liberty view at each
-of three corners, written from the routed block and its extracted parasitics.
+of three corners, written from the routed block and the same extraction that
+sign-off makes of it.
 The top times each of the four instances from these views with its own
 constraints and derates, so every port arc and the clock latency of a view
 must agree with the block's own timing in the same context within 5 ps. The
-figures below are from run r09.
+figures below are from run r12, the whole sign-off of release 1.0.
 
 Views
 -----
@@ -28,7 +29,12 @@ Views
      - ``velvetleaf_ime_ff.lib``
 
 ``make views`` writes them into ``build/pnr/views/``, one corner a session, so
-that no view takes delays from another corner. They are written in the
+that no view takes delays from another corner. The parasitics are extracted
+from the final DEF by OpenROAD with the platform's rules and the platform's
+resistance of each cut, which gives the same SPEF as sign-off's extraction
+apart from its date line. The router's own extraction has no cut resistance,
+and views written from it were 10 to 14 ps faster than the block as sign-off
+times it (run r12). They are written in the
 functional mode from the functional constraints without their driving cells,
 so that the top counts its own drivers once. The router's sign-off aim and its
 timing of gate inputs that share a net as one joint transition are turned off
@@ -96,9 +102,9 @@ figure fails the check too.
 Results
 -------
 
-Run r09 checked the views at SS, TT and FF, with 786 input arcs and 756 output
-arcs in each context and the latency of both clocks in the plain context.
-Every arc agreed within 5 ps. The
+Run r12 checked the views at SS, TT and FF on the final layout with sign-off's
+extraction, with 786 input arcs and 756 output arcs in each context and the
+latency of both clocks in the plain context. Every arc agreed within 5 ps. The
 largest differences, the view's figure less the block's, were these (in ps):
 
 .. list-table::
@@ -112,13 +118,13 @@ largest differences, the view's figure less the block's, were these (in ps):
      - latency
    * - SS
      - plain
-     - -3.2
+     - -3.3
      - +0.1
-     - -1.3
+     - -1.0
      - 0.0
    * - SS
      - locked
-     - -4.3
+     - -4.5
      - -3.0
      - +1.3
      -
@@ -130,33 +136,33 @@ largest differences, the view's figure less the block's, were these (in ps):
      -
    * - TT
      - plain
-     - -1.2
+     - -1.1
      - +0.1
-     - -0.8
+     - -0.7
      - 0.0
    * - TT
      - locked
-     - -4.4
-     - -3.7
+     - -4.1
+     - -3.5
      - +1.2
      -
    * - TT
      - load
      -
      -
-     - +1.3
+     - +1.4
      -
    * - FF
      - plain
      - -1.0
      - -0.1
-     - -0.6
+     - -0.5
      - 0.0
    * - FF
      - locked
      - -3.7
-     - -3.0
-     - +1.0
+     - -3.1
+     - +1.2
      -
    * - FF
      - load
@@ -168,13 +174,15 @@ largest differences, the view's figure less the block's, were these (in ps):
 The views of run r08 were written with the router's joint-input timing on and
 failed the check at SS (setup 8.1 ps early at ``apb_psel``, hold 5.6 ps late
 at ``mc_req_ready``) and in the locked context at TT. Run r09 records the
-cause.
+cause. Views written from the router's extraction then passed against that
+extraction (r09) but missed by up to 14.2 ps against sign-off's (first run of
+r12), which led to the extraction above.
 
 In the locked context the driver sees each port as the view's lumped pin
 capacitance, where the block has the extracted wire. On a long port net this
-makes the view early in setup and in hold, by up to 4.4 ps at
-``apb_paddr[6]`` (10.1 fF of wire). The hold side of that figure is
-optimistic, so a top that times hold from the views should keep 4 ps of margin
+makes the view early in setup and in hold, by up to 4.5 ps in setup
+(``apb_psel`` at SS) and 3.5 ps in hold (``apb_paddr[6]`` at TT, 10.1 fF of
+wire). The hold side is optimistic, so a top that times hold from the views should keep 4 ps of margin
 at the block's inputs.
 
 Not checked

@@ -7,11 +7,11 @@ channels, between the controllers on the south and the coherent fabric on the
 north. The function, ports and registers are given in the Velvetleaf-IME
 specification and the Velvetleaf-IME interface specification.
 
-The figures in these notes are read from the routed layout of run r07, its
-whole sign-off and its LEF abstract, unless a figure names another run. Run
-r08 rebuilt that layout from the same inputs to the same DEF and wrote the
-Liberty views that are handed over. Figures that rest on the typical-only
-views of the memory macros are marked as estimates.
+The figures in these notes are read from the routed layout of release 1.0,
+run r12, its whole sign-off, its LEF abstract and its Liberty views, unless a
+figure names another run. The layout of r12 is the same DEF as that of r07.
+Figures that rest on the typical-only views of the memory macros are marked as
+estimates.
 
 Views
 -----
@@ -39,8 +39,9 @@ Views
    * - netlist
      - Verilog of the routed block, with scan stitched
    * - SPEF
-     - parasitics extracted from the routed block. The kit has one
-       extraction set, so one file serves every corner.
+     - sign-off's extraction of the routed block, from which the Liberty
+       views were also written. The kit has one extraction set, so one file
+       serves every corner.
    * - SDC
      - the block's constraints for the modes ``func`` and ``shift``
 
@@ -48,8 +49,8 @@ Each Liberty view is built from the routed block with its extracted
 parasitics, one corner per session, from constraints without driving cells.
 Its port arcs and its clock latency must agree with the block's own timing in
 the same context within 5 ps, and the project's view check compares them at
-every corner (Velvetleaf-IME timing views and their check). The views of r09
-agree within 4.4 ps on every port arc and within 0.1 ps in clock latency at
+every corner (Velvetleaf-IME timing views and their check). The views of r12
+agree within 4.5 ps on every port arc and within 0.1 ps in clock latency at
 every corner. The project's abstract check holds the LEF to the final layout
 for its size, every pin's layer and box, the pin plan, the matched offsets
 north and south, and the metal that its obstructions must cover.
@@ -324,7 +325,7 @@ fabric with the latency that the Liberty views state at the clock pins. The
 maximum is the latest register clock pin. The minimum is the earliest clock
 pin of any kind, which is a tag-state macro's, because the macros' clock pins
 hang early on the tree by design (Velvetleaf-IME specification, section
-Clocking). The table gives the views of r09 for a rising edge at 0 ps input
+Clocking). The table gives the views of r12 for a rising edge at 0 ps input
 transition. They agree with the block's own timing within 0.1 ps. The tables
 rise with the transition at the pin, the ``clk`` maximum by 11.5, 9.6 and
 7.6 ps at 40 ps (SS, TT, FF).
@@ -338,20 +339,20 @@ rise with the transition at the pin, the ``clk`` maximum by 11.5, 9.6 and
      - ``apb_clk`` max (ps)
      - ``apb_clk`` min (ps)
    * - SS
-     - 286.6
-     - 150.3
-     - 116.8
-     - 108.4
+     - 288.0
+     - 150.6
+     - 115.6
+     - 107.2
    * - TT
-     - 215.5
-     - 109.8
-     - 86.1
-     - 80.1
+     - 217.2
+     - 110.1
+     - 85.5
+     - 79.4
    * - FF
-     - 175.5
-     - 86.4
-     - 69.2
-     - 64.0
+     - 177.2
+     - 86.6
+     - 69.1
+     - 63.6
 
 The port budgets below count from the mean clock arrival at the registers.
 With the constraints' drivers (``BUFx4_ASAP7_75t_R`` on ``clk``,
@@ -391,10 +392,10 @@ and from each edge must fit within them.
 In ``shift`` every port has 5 ns of input and output delay from its own
 clock, with ``BUFx2_ASAP7_75t_R`` as the driver and 5 fF of load.
 
-The Liberty views of r09 agree with the block's own timing within 4.4 ps on
+The Liberty views of r12 agree with the block's own timing within 4.5 ps on
 every port arc at every corner, with the locked drivers and loads as well as
 with ideal ports. With a driver, the view sees a port as its lumped pin
-capacitance, so its hold arcs read up to 3.7 ps early, and the top should keep
+capacitance, so its hold arcs read up to 3.5 ps early, and the top should keep
 4 ps of hold margin at the block's inputs (Velvetleaf-IME timing views and
 their check).
 

@@ -99,3 +99,43 @@ record beside this table.
      - n/a
      - 7,693
      - r08_views.rst
+   * - r09
+     - 09ba7da
+     - views of r07 written again
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 7,693
+     - r09_views_ss.rst
+   * - r10
+     - 09ba7da
+     - sign-off timing of r07, shift times scan_en
+     - +125.2
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 7,693
+     - r10_scan_enable_shift.rst
+   * - r11
+     - 09ba7da
+     - clock tree of r07 read, two scratch layouts
+     - +21.7 (scratch)
+     - 0
+     - +0.7 (scratch)
+     - 0
+     - 0
+     - 7,693
+     - r11_clock_skew_reading.rst
+   * - r12
+     - 09ba7da
+     - clean checkout, GDS, views, whole sign-off, release 1.0
+     - +125.2
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 7,693
+     - r12_clean_checkout.rst
