@@ -3,7 +3,7 @@ Layout runs
 
 Each row is one run of the flow on the full design. Setup figures are at SS with 5% OCV
 and 28 ps of uncertainty, hold figures at FF. Figures before routing are the flow's own
-estimates; r06 and r07 are sign-off's extraction and timing. Each run that decided something has a
+estimates; r06, r07, r10 and r12 are sign-off's extraction and timing. Each run that decided something has a
 record beside this table.
 
 .. list-table::
