@@ -88,7 +88,7 @@ handoff: $(PNR_DIR)/6_final.gds views $(HANDOFF_SDCS) $(HANDOFF_TIMING) $(HANDOF
 # manifest: every file with its digest, the commit and the state of the work tree
 	@tab=$$(printf '\t'); commit=$$(git rev-parse HEAD) || exit 1; changed=$$(git status --porcelain | wc -l); \
 	verdict=$$(python3 -c "import json; report = json.load(open('$(HANDOFF_SIGNOFF)/report.json')); print(report['verdict'], 'release' if report['release'] else 'not release')"); \
-	views_spef=$$(diff -I '^\*DATE' $(VIEWS_DIR)/$(TOP).spef $(word 1,$(HANDOFF_SPEFS)) > /dev/null && echo "equal to" || echo "differs from"); \
+	views_spef=$$(diff -I '^\*DATE' $(VIEWS_DIR)/$(TOP).spef $(word 1,$(HANDOFF_SPEFS)) > /dev/null && echo "is equal to" || echo "differs from"); \
 	{ echo "# $(TOP) hand-off, built $$(date -u +%Y-%m-%dT%H:%M:%SZ)"; \
 	  echo "# commit $$commit, work tree $$([ $$changed -eq 0 ] && echo clean || echo "with $$changed changed or untracked paths")"; \
 	  git status --porcelain | sed 's/^/#   /'; \
