@@ -196,3 +196,7 @@ Not checked
   figure that rests on the paths through them is an estimate.
 * The views were compared with OpenROAD's timing of the block, which is the
   timer of sign-off, but not by sign-off itself.
+* Access to the LEF's pins from a top's router. The abstract writer draws an
+  obstruction over each layer that covers the pins of that layer too (all 775
+  pins, the M7 supply straps included), and no routing trial at a top was
+  made.
