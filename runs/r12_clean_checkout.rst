@@ -147,6 +147,33 @@ The views check's largest differences in r12, view less block, in ps:
      - +0.6
      -
 
-Not run in this record: the faults marked for a release (clock tree, views and
-abstract), which only ``signoff run --release`` plants. Its verdict is given
-below.
+The faults marked for a release (clock tree insertion and port registers, the
+moved view arc and the moved abstract pin) are planted only by
+``signoff run --release``. It ran on the same build after runs/signoff.csv of
+this run was committed (f562364), with its own output folder, in 25 min 25 s::
+
+  PASS  faults       9 of 9 items passed, 396 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS velvetleaf_ime: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+``make handoff`` then packed 28 files from this build, with the commit
+f562364 and a clean work tree in its manifest::
+
+  gds/velvetleaf_ime.gds             routed layout; the SRAM macros are empty cells to be merged from the kit
+  lef/velvetleaf_ime.lef             LEF abstract
+  lib/velvetleaf_ime_{ss,tt,ff}.lib  Liberty views
+  netlist/velvetleaf_ime.v           final netlist with scan stitched
+  spef/velvetleaf_ime.spef           sign-off extraction for SS, TT and FF (one file, the three are equal)
+  sdc/velvetleaf_ime_{func,shift}.sdc  constraints of each mode resolved on the final layout
+  reports/timing/MODE_CORNER_{setup,hold}.rpt  12 sign-off timing reports
+  reports/signoff_summary.tsv, signoff_report.json, ir/{VDD,VSS}.{log,voltage.csv}, abstract_match.log
+
+Lines of the packed sign-off summary::
+
+  slack  setup/func/SS  pass  0.12516 ns (at least 0), g_lane[0].u_lane.state_e4[38]$_DFF_P_/QN to g_lane[0].u_lane.state_e5[12]$_DFF_P_/D
+  slack  hold/func/SS   pass  0.031941 ns (at least 0), u_mask_pipe.valid[3]$_SDFF_PP0_/QN to u_cfg.access_wdata[4]$_DFF_P_/SI
+  slack  hold/func/TT   pass  0.018236 ns (at least 0), u_tag_state.g_shadow[4].closed_q$_DFF_P_/QN to u_tag_state.g_shadow[5].closed_q$_DFF_P_/SI
+  ir     drop/VSS       pass  1.4887 % (at most 2.5), 10.4 mV at u_tag_state.g_bank[1].u_k1.u_macro (133.006, 23.664)
+
+The IR-drop figures (VDD 1.57%, 11.0 mV) rest on the typical-only macro views
+and are estimates.
