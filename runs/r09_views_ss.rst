@@ -37,7 +37,10 @@ The effect scales with the cells' delay, so it grew from FF to SS. The views
 stage hook now turns the router's joint-input timing off beside its sign-off
 aim, and the views were written again from the final layout of r08.
 
-The check was widened. Besides the views' own constraints (ideal ports and the
+One table point per arc, at ideal ports, in the functional mode, did not cover
+the context that the specification means, since the block's ports are timed
+with the locked driving cells and loads and a top adds its own wire. The check
+was widened. Besides the views' own constraints (ideal ports and the
 locked loads, context ``plain``) it now times both sides with the functional
 constraints, with the locked driving cells on every input and clock port
 (``locked``), and with those drivers and 20 fF on every output (``load``). It
