@@ -112,7 +112,8 @@ $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.def flow/gds.py
 # the views time the ports from an SDC without driving cells, so that the top counts its own drivers once
 VIEWS_DIR := $(PNR_DIR)/views
 VIEW_CORNERS := ss tt ff
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib) $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).spef
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib) $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v \
+  $(VIEWS_DIR)/$(TOP).spef
 
 $(VIEWS_DIR)/$(TOP)_func.sdc: constraints/$(TOP)_func.sdc constraints/$(TOP)_common.sdc
 	@mkdir -p $(VIEWS_DIR)
@@ -130,6 +131,13 @@ $(VIEWS_DIR)/$(TOP).spef: $(PNR_DIR)/6_final.def flow/extract.tcl flow/libraries
 $(VIEWS_DIR)/$(TOP)_%.lib: $(PNR_DIR)/6_final.odb $(VIEWS_DIR)/$(TOP).spef $(VIEWS_DIR)/$(TOP)_func.sdc $(FLOW_CORNERS) flow/views.tcl $(PNR_VIEWS_HOOK)
 	$(FLOW_ENV) SDC=$(VIEWS_DIR)/$(TOP)_func.sdc CORNER=$* VIEWS_DIR=$(VIEWS_DIR) STAGE_HOOK=$(PNR_VIEWS_HOOK) \
 	  $(PNR_RUN) flow/views.tcl > $(VIEWS_DIR)/$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/$*.log; exit 1; }
+
+# The abstract writer takes each pin's own wiring as an obstruction and its bloat joins those of
+# neighbouring pins, so every pin lay under one, whatever its bloat factor.
+# A router that takes an obstruction as another net's metal cannot reach such a pin.
+$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/$(TOP)_tt.lib flow/abstract_pins.py
+	@test -n "$(PYTHON_EXE)" || { echo "abstract pins: FAIL PYTHON_EXE names no Python with the klayout module"; exit 1; }
+	$(PYTHON_EXE) flow/abstract_pins.py --lef $(VIEWS_DIR)/$(TOP)_raw.lef --tech-lef $(firstword $(KIT_LEFS)) --out $@
 
 $(VIEWS_DIR)/$(TOP).v: $(PNR_DIR)/6_final.v
 	cp $< $@

@@ -1,0 +1,159 @@
+import argparse
+import os
+import re
+import sys
+
+import klayout.db as db
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--lef", required=True)
+parser.add_argument("--tech-lef", required=True)
+parser.add_argument("--out", required=True)
+arguments = parser.parse_args()
+
+
+def stop(text):
+    print("abstract pins: FAIL " + text)
+    sys.exit(1)
+
+
+def nm(word):
+    return int(round(float(word) * 1000))
+
+
+# spacing of each routing layer by wire width, from the technology LEF
+def read_spacing(path):
+    try:
+        with open(path) as file:
+            text = re.sub(r"#[^\n]*", "", file.read())
+    except OSError as error:
+        stop("cannot read %s: %s" % (path, error))
+    spacing = {}
+    for name, body in re.findall(r"^LAYER\s+(\S+)(.*?)^END\s+\1", text, re.S | re.M):
+        if not re.search(r"TYPE\s+ROUTING", body):
+            continue
+        rows = [(0, nm(value)) for value in re.findall(r"^\s*SPACING\s+([0-9.]+)\s*;", body, re.M)]
+        table = re.search(r"SPACINGTABLE\s+PARALLELRUNLENGTH\s+([0-9.\s]+?)\s+(WIDTH.*?);", body, re.S)
+        if table:
+            lengths = table.group(1).split()
+            for row in re.findall(r"WIDTH\s+([0-9.\s]+)", table.group(2)):
+                values = row.split()
+                if len(values) != len(lengths) + 1:
+                    stop("unread spacing table of %s in %s" % (name, path))
+                rows.append((nm(values[0]), max(nm(value) for value in values[1:])))
+        if not rows:
+            stop("no spacing for layer %s in %s" % (name, path))
+        spacing[name] = sorted(rows)
+    return spacing
+
+
+def spacing_for(layer, width):
+    rows = spacing_rules.get(layer)
+    if rows is None:
+        stop("pin layer %s has no spacing in %s" % (layer, arguments.tech_lef))
+    return max(value for least, value in rows if least <= width)
+
+
+spacing_rules = read_spacing(arguments.tech_lef)
+
+try:
+    with open(arguments.lef) as file:
+        lines = file.read().splitlines()
+except OSError as error:
+    stop("cannot read %s: %s" % (arguments.lef, error))
+
+# pins and the obstruction section as the writer gave them
+rect_line = re.compile(r"^\s*RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s*;\s*$")
+layer_line = re.compile(r"^\s*LAYER\s+(\S+)\s*;\s*$")
+pins = {}
+size = None
+obstruction_start = obstruction_end = None
+pin = layer = None
+for number, line in enumerate(lines):
+    words = line.split()
+    if not words:
+        continue
+    if words[0] == "SIZE" and obstruction_start is None and pin is None:
+        size = (nm(words[1]), nm(words[3]))
+    elif words[0] == "PIN":
+        pin = words[1]
+        pins[pin] = []
+    elif pin is not None and words[:2] == ["END", pin]:
+        pin = None
+    elif pin is not None and layer_line.match(line):
+        layer = layer_line.match(line).group(1)
+    elif pin is not None and words[0] == "RECT":
+        found = rect_line.match(line)
+        if not found:
+            stop("unread pin shape '%s' at line %d" % (line.strip(), number + 1))
+        pins[pin].append((layer, db.Box(*(nm(value) for value in found.groups()))))
+    elif pin is not None and words[0] in ("POLYGON", "VIA", "PATH"):
+        stop("pin %s has a %s shape at line %d, which this step does not cut" % (pin, words[0], number + 1))
+    elif words == ["OBS"]:
+        obstruction_start = number
+    elif obstruction_start is not None and obstruction_end is None and words == ["END"]:
+        obstruction_end = number
+if size is None or obstruction_start is None or obstruction_end is None or not pins:
+    stop("no size, obstructions or pins in %s" % arguments.lef)
+
+order = []
+obstructions = {}
+layer = None
+for number in range(obstruction_start + 1, obstruction_end):
+    line = lines[number]
+    if layer_line.match(line):
+        layer = layer_line.match(line).group(1)
+        order.append(layer)
+        obstructions.setdefault(layer, [])
+    elif rect_line.match(line) and layer is not None:
+        obstructions[layer].append(db.Box(*(nm(value) for value in rect_line.match(line).groups())))
+    else:
+        stop("unread obstruction line '%s' at line %d" % (line.strip(), number + 1))
+
+# Each pin's strip: the pin over its whole length, widened across it by the layer's spacing.
+# An edge pin runs from the die edge inward, so its strip reaches the edge and a top wire can
+# come straight in; a supply strap gets room beside it for the chip's vias.
+strips = {}
+for name, shapes in pins.items():
+    for pin_layer, box in shapes:
+        width = min(box.width(), box.height())
+        space = spacing_for(pin_layer, width)
+        grow = (space, 0) if box.height() >= box.width() else (0, space)
+        strips.setdefault(pin_layer, db.Region()).insert(box.enlarged(*grow))
+
+# the writer's obstructions less the strips, as rectangles
+cut = {}
+for pin_layer, region in strips.items():
+    if pin_layer not in obstructions:
+        continue
+    kept = db.Region(obstructions[pin_layer]) - region
+    kept.merge()
+    boxes = []
+    for polygon in kept.each():
+        for piece in polygon.decompose_trapezoids(db.Polygon.TD_htrapezoids):
+            if not piece.is_box():
+                stop("obstruction on %s is not rectilinear near %s" % (pin_layer, piece.bbox()))
+            boxes.append(piece.bbox())
+    cut[pin_layer] = sorted(boxes, key=lambda box: (box.bottom, box.left))
+
+
+def um(value):
+    return ("%.3f" % (value / 1000.0)).rstrip("0").rstrip(".")
+
+
+section = [lines[obstruction_start]]
+for layer in order:
+    section.append("    LAYER %s ;" % layer)
+    for box in cut.get(layer, obstructions[layer]):
+        section.append("     RECT  %s %s %s %s ;" % (um(box.left), um(box.bottom), um(box.right), um(box.top)))
+header = ["# generated by flow/abstract_pins.py from the abstract writer's LEF %s:" % arguments.lef.split("/")[-1],
+          "# each pin's access strip is cut out of the obstructions of its layer"]
+result = header + lines[:obstruction_start] + section + lines[obstruction_end:]
+with open(arguments.out + ".new", "w") as file:
+    file.write("\n".join(result) + "\n")
+
+os.replace(arguments.out + ".new", arguments.out)
+count = sum(len(shapes) for shapes in pins.values())
+print("abstract pins: %d pin shapes of %d pins, strips cut on %s" % (count, len(pins), " ".join(sorted(cut))))
+for layer in sorted(cut):
+    print("abstract pins: %s %d obstruction rectangles written for %d" % (layer, len(cut[layer]), len(obstructions[layer])))
