@@ -432,7 +432,6 @@ for index in layout.layer_indexes():
     metal[base].insert(top.begin_shapes_rec(index))
 
 print("abstract match: layer  layout_um2  obstructed_um2  outside_um2  obstruction_on_pins_um2")
-buried = set()
 for layer in signal_layers:
     found = metal.get(layer, db.Region())
     found.merge()
@@ -440,15 +439,67 @@ for layer in signal_layers:
     pins = db.Region([db.Box(*box) for pin in macro["pins"].values() for box in pin["shapes"].get(layer, [])])
     outside = found - (covered + pins)
     on_pins = covered & pins
-    for name, pin in macro["pins"].items():
-        if any(not (db.Region(db.Box(*box)) & on_pins).is_empty() for box in pin["shapes"].get(layer, [])):
-            buried.add(name)
     print("abstract match: %-5s %11.1f %15.1f %12.4f %24.4f" % (
         layer, found.area() / 1e6, covered.merged().area() / 1e6, outside.area() / 1e6, on_pins.area() / 1e6))
     if not outside.is_empty():
         first = sorted((box.left, box.bottom) for box in outside.each())[0]
         fail("%s metal of the layout outside the LEF's obstructions and pins: %d pieces, %.4f um2, first at (%s %s)" % (
             layer, outside.count(), outside.area() / 1e6, um(first[0]), um(first[1])))
+
+# pin access: no pin under an obstruction of its layer, and beside each pin over its whole length
+# a strip of the layer's spacing for its width that no obstruction enters, so that a top wire
+# reaches an edge pin straight from the die edge and a strap takes the chip's vias
+def layer_spacing(path):
+    try:
+        with open(path) as file:
+            text = re.sub(r"#[^\n]*", "", file.read())
+    except OSError as error:
+        stop("cannot read %s: %s" % (path, error))
+    found = {}
+    for name, body in re.findall(r"^LAYER\s+(\S+)(.*?)^END\s+\1\b", text, re.S | re.M):
+        if not re.search(r"TYPE\s+ROUTING\s*;", body):
+            continue
+        rules = [(0, nm(value, 1000)) for value in re.findall(r"^\s*SPACING\s+([0-9.]+)\s*;", body, re.M)]
+        table = re.search(r"SPACINGTABLE\s+PARALLELRUNLENGTH([^;]*);", body)
+        if table:
+            rows = table.group(1).split("WIDTH")
+            columns = len(rows[0].split())
+            for row in rows[1:]:
+                values = [nm(value, 1000) for value in row.split()]
+                if len(values) != columns + 1:
+                    stop("unread spacing table of %s in %s" % (name, path))
+                rules.append((values[0], max(values[1:])))
+        found[name] = rules
+    return found
+
+
+spacing = layer_spacing(arguments.kit_lefs.split()[0])
+covered_by_layer = {layer: db.Region([db.Box(*box) for box in boxes]) for layer, boxes in obstructions.items()}
+buried = []
+walled = []
+for name, pin in sorted(macro["pins"].items()):
+    for layer, boxes in sorted(pin["shapes"].items()):
+        covered = covered_by_layer.get(layer, db.Region())
+        if layer not in spacing:
+            fail("pin %s is on %s, which has no spacing in %s" % (name, layer, arguments.kit_lefs.split()[0]))
+            continue
+        for box in boxes:
+            shape = db.Box(*box)
+            space = max(value for least, value in spacing[layer] if least <= min(shape.width(), shape.height()))
+            strip = shape.enlarged(space, 0) if shape.height() >= shape.width() else shape.enlarged(0, space)
+            if not (covered & db.Region(shape)).is_empty():
+                buried.append((name, layer, box))
+            elif not (covered & db.Region(strip)).is_empty():
+                walled.append((name, layer, box, space))
+for name, layer, box in buried[:10]:
+    fail("pin %s under an obstruction of its layer at %s" % (name, box_text(layer, box)))
+for name, layer, box, space in walled[:10]:
+    fail("pin %s at %s has an obstruction within %s um beside it" % (name, box_text(layer, box), um(space)))
+print("abstract match: pin shapes under an obstruction of their layer %d, without a clear strip beside them %d" % (
+    len(buried), len(walled)))
+if len(buried) > 10 or len(walled) > 10:
+    fail("%d pin shapes under obstructions and %d without a clear strip, the first ten of each listed" % (
+        len(buried), len(walled)))
 
 # nothing of the block on the chip's grid layers
 for layer in grid_layers:
@@ -458,11 +509,6 @@ for layer in grid_layers:
     if layer in lef_layers:
         fail("LEF has shapes on %s, which carries the chip's grid" % layer)
 
-# A router that takes a macro's obstruction over its own pin as a blockage cannot reach that pin.
-# The abstract writer draws them so, and the check reports them without failing.
-if buried:
-    print("abstract match: note: %d of %d pins lie under an obstruction of their own layer, e.g. %s" % (
-        len(buried), len(macro["pins"]), ", ".join(sorted(buried)[:3])))
 other = sorted(layer for layer in obstructions if layer not in signal_layers + grid_layers)
 if other:
     print("abstract match: note: obstructions on %s are not routing layers and are not compared" % " ".join(other))

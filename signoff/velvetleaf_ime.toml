@@ -133,3 +133,11 @@ command = "make check_abstract_match"
 says = "FAIL pin fab_rsp_data[100] moved"
 needs = ["build/pnr/6_final.def", "build/pnr/6_final.gds", "build/pnr/views/velvetleaf_ime.lef"]
 release = true
+
+[[fault]]
+name = "abstract_buried_pin"
+build = "tclsh tests/faults/abstract_buried_pin.tcl"
+command = "make check_abstract_match"
+says = "FAIL pin fab_rsp_data[100] under an obstruction of its layer"
+needs = ["build/pnr/6_final.def", "build/pnr/6_final.gds", "build/pnr/views/velvetleaf_ime.lef"]
+release = true
