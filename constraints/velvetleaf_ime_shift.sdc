@@ -44,7 +44,8 @@ set_input_delay {*}$apb_clock -max 5000 -add_delay [get_ports scan_en]
 set_input_delay {*}$apb_clock -min 0 -add_delay [get_ports scan_en]
 
 # The chains never cross between the clocks, and the functional crossings are qualified
-# handshakes or two-flop synchronizers, so one core period bounds them and hold does not apply.
+# handshakes or two-flop synchronizers, so one shift period of 10 ns bounds them and hold does
+# not apply.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
