@@ -8,6 +8,8 @@ import klayout.db as db
 parser = argparse.ArgumentParser()
 parser.add_argument("--lef", required=True)
 parser.add_argument("--tech-lef", required=True)
+parser.add_argument("--def", dest="def_file", required=True)
+parser.add_argument("--lefs", required=True)
 parser.add_argument("--out", required=True)
 arguments = parser.parse_args()
 
@@ -21,16 +23,20 @@ def nm(word):
     return int(round(float(word) * 1000))
 
 
-# spacing of each routing layer by wire width, from the technology LEF
+# Spacing of each routing layer to an obstruction. Under USEMINSPACING OBS OFF a router spaces
+# an obstruction as metal of its drawn width, and the writer's obstructions are wide, so the
+# widest row of the layer's spacing table applies (0.072 um on M4 and M5, not 0.024).
 def read_spacing(path):
     try:
         with open(path) as file:
             text = re.sub(r"#[^\n]*", "", file.read())
     except OSError as error:
         stop("cannot read %s: %s" % (path, error))
+    setting = re.search(r"^\s*USEMINSPACING\s+OBS\s+(ON|OFF)\s*;", text, re.M)
+    obstructions_wide = setting is None or setting.group(1) == "OFF"
     spacing = {}
-    for name, body in re.findall(r"^LAYER\s+(\S+)(.*?)^END\s+\1", text, re.S | re.M):
-        if not re.search(r"TYPE\s+ROUTING", body):
+    for name, body in re.findall(r"^LAYER\s+(\S+)(.*?)^END\s+\1\b", text, re.S | re.M):
+        if not re.search(r"TYPE\s+ROUTING\s*;", body):
             continue
         rows = [(0, nm(value)) for value in re.findall(r"^\s*SPACING\s+([0-9.]+)\s*;", body, re.M)]
         table = re.search(r"SPACINGTABLE\s+PARALLELRUNLENGTH\s+([0-9.\s]+?)\s+(WIDTH.*?);", body, re.S)
@@ -43,15 +49,14 @@ def read_spacing(path):
                 rows.append((nm(values[0]), max(nm(value) for value in values[1:])))
         if not rows:
             stop("no spacing for layer %s in %s" % (name, path))
-        spacing[name] = sorted(rows)
+        spacing[name] = max(value for least, value in rows) if obstructions_wide else min(value for least, value in rows)
     return spacing
 
 
-def spacing_for(layer, width):
-    rows = spacing_rules.get(layer)
-    if rows is None:
+def spacing_for(layer):
+    if layer not in spacing_rules:
         stop("pin layer %s has no spacing in %s" % (layer, arguments.tech_lef))
-    return max(value for least, value in rows if least <= width)
+    return spacing_rules[layer]
 
 
 spacing_rules = read_spacing(arguments.tech_lef)
@@ -110,23 +115,47 @@ for number in range(obstruction_start + 1, obstruction_end):
     else:
         stop("unread obstruction line '%s' at line %d" % (line.strip(), number + 1))
 
-# Each pin's strip: the pin over its whole length, widened across it by the layer's spacing.
-# An edge pin runs from the die edge inward, so its strip reaches the edge and a top wire can
-# come straight in; a supply strap gets room beside it for the chip's vias.
+# Each pin's strip: the pin over its whole length, widened across it by that spacing. An edge
+# pin runs from the die edge inward, so its strip reaches the edge and a top wire can come
+# straight in; a supply strap gets room beside it for the chip's vias.
 strips = {}
 for name, shapes in pins.items():
     for pin_layer, box in shapes:
-        width = min(box.width(), box.height())
-        space = spacing_for(pin_layer, width)
+        space = spacing_for(pin_layer)
         grow = (space, 0) if box.height() >= box.width() else (0, space)
         strips.setdefault(pin_layer, db.Region()).insert(box.enlarged(*grow))
 
-# the writer's obstructions less the strips, as rectangles
+# the block's own metal on the pins' layers, from the final layout
+options = db.LoadLayoutOptions()
+options.lefdef_config.lef_files = arguments.lefs.split()
+options.lefdef_config.read_lef_with_def = False
+options.lefdef_config.macro_resolution_mode = 1
+layout = db.Layout()
+try:
+    layout.read(arguments.def_file, options)
+except RuntimeError as error:
+    stop("cannot read %s: %s" % (arguments.def_file, error))
+metal = {pin_layer: db.Region() for pin_layer in strips}
+for index in layout.layer_indexes():
+    base, _, purpose = layout.get_info(index).name.partition(".")
+    if base in metal and purpose not in ("LABEL", "BLK"):
+        metal[base].insert(layout.top_cell().begin_shapes_rec(index))
+pin_shapes = {pin_layer: db.Region() for pin_layer in strips}
+for shapes in pins.values():
+    for pin_layer, box in shapes:
+        pin_shapes[pin_layer].insert(box)
+
+# The writer's obstructions less the strips, as rectangles. A wire of the block that runs inside
+# a strip, at least a spacing from the pin, stays obstructed as drawn, so that it counts as the
+# narrow wire that it is and not as a wide obstruction.
 cut = {}
+kept_wires = {}
 for pin_layer, region in strips.items():
     if pin_layer not in obstructions:
         continue
-    kept = db.Region(obstructions[pin_layer]) - region
+    wires = (metal[pin_layer] & region) - pin_shapes[pin_layer]
+    kept_wires[pin_layer] = wires.count()
+    kept = (db.Region(obstructions[pin_layer]) - region) + wires
     kept.merge()
     boxes = []
     for polygon in kept.each():
@@ -156,4 +185,5 @@ os.replace(arguments.out + ".new", arguments.out)
 count = sum(len(shapes) for shapes in pins.values())
 print("abstract pins: %d pin shapes of %d pins, strips cut on %s" % (count, len(pins), " ".join(sorted(cut))))
 for layer in sorted(cut):
-    print("abstract pins: %s %d obstruction rectangles written for %d" % (layer, len(cut[layer]), len(obstructions[layer])))
+    print("abstract pins: %s %d obstruction rectangles written for %d, %d wires kept inside strips as drawn" % (
+        layer, len(cut[layer]), len(obstructions[layer]), kept_wires[layer]))

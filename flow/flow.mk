@@ -135,9 +135,10 @@ $(VIEWS_DIR)/$(TOP)_%.lib: $(PNR_DIR)/6_final.odb $(VIEWS_DIR)/$(TOP).spef $(VIE
 # The abstract writer takes each pin's own wiring as an obstruction and its bloat joins those of
 # neighbouring pins, so every pin lay under one, whatever its bloat factor.
 # A router that takes an obstruction as another net's metal cannot reach such a pin.
-$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/$(TOP)_tt.lib flow/abstract_pins.py
+$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/$(TOP)_tt.lib $(PNR_DIR)/6_final.def flow/abstract_pins.py
 	@test -n "$(PYTHON_EXE)" || { echo "abstract pins: FAIL PYTHON_EXE names no Python with the klayout module"; exit 1; }
-	$(PYTHON_EXE) flow/abstract_pins.py --lef $(VIEWS_DIR)/$(TOP)_raw.lef --tech-lef $(firstword $(KIT_LEFS)) --out $@
+	$(PYTHON_EXE) flow/abstract_pins.py --lef $(VIEWS_DIR)/$(TOP)_raw.lef --tech-lef $(firstword $(KIT_LEFS)) \
+	  --def $(PNR_DIR)/6_final.def --lefs "$(KIT_LEFS)" --out $@
 
 $(VIEWS_DIR)/$(TOP).v: $(PNR_DIR)/6_final.v
 	cp $< $@
