@@ -442,34 +442,39 @@ for layer in signal_layers:
     print("abstract match: %-5s %11.1f %15.1f %12.4f %24.4f" % (
         layer, found.area() / 1e6, covered.merged().area() / 1e6, outside.area() / 1e6, on_pins.area() / 1e6))
     if not outside.is_empty():
-        first = sorted((box.left, box.bottom) for box in outside.each())[0]
+        first = sorted((piece.bbox().left, piece.bbox().bottom) for piece in outside.each())[0]
         fail("%s metal of the layout outside the LEF's obstructions and pins: %d pieces, %.4f um2, first at (%s %s)" % (
             layer, outside.count(), outside.area() / 1e6, um(first[0]), um(first[1])))
 
-# pin access: no pin under an obstruction of its layer, and beside each pin over its whole length
-# a strip of the layer's spacing for its width that no obstruction enters, so that a top wire
-# reaches an edge pin straight from the die edge and a strap takes the chip's vias
+# Pin access: no pin under an obstruction of its layer, and beside each pin over its whole
+# length a strip of the layer's spacing that no obstruction enters, so that a top wire reaches an
+# edge pin straight from the die edge and a strap takes the chip's vias. Under USEMINSPACING OBS
+# OFF a router spaces an obstruction as metal of its drawn width, so within the layer's widest
+# spacing of a pin an obstruction may only be the block's own metal as drawn.
 def layer_spacing(path):
     try:
         with open(path) as file:
             text = re.sub(r"#[^\n]*", "", file.read())
     except OSError as error:
         stop("cannot read %s: %s" % (path, error))
+    setting = re.search(r"^\s*USEMINSPACING\s+OBS\s+(ON|OFF)\s*;", text, re.M)
+    wide = not (setting and setting.group(1) == "ON")
     found = {}
     for name, body in re.findall(r"^LAYER\s+(\S+)(.*?)^END\s+\1\b", text, re.S | re.M):
         if not re.search(r"TYPE\s+ROUTING\s*;", body):
             continue
-        rules = [(0, nm(value, 1000)) for value in re.findall(r"^\s*SPACING\s+([0-9.]+)\s*;", body, re.M)]
+        values = [nm(value, 1000) for value in re.findall(r"^\s*SPACING\s+([0-9.]+)\s*;", body, re.M)]
         table = re.search(r"SPACINGTABLE\s+PARALLELRUNLENGTH([^;]*);", body)
         if table:
             rows = table.group(1).split("WIDTH")
             columns = len(rows[0].split())
             for row in rows[1:]:
-                values = [nm(value, 1000) for value in row.split()]
-                if len(values) != columns + 1:
+                numbers = [nm(value, 1000) for value in row.split()]
+                if len(numbers) != columns + 1:
                     stop("unread spacing table of %s in %s" % (name, path))
-                rules.append((values[0], max(values[1:])))
-        found[name] = rules
+                values.extend(numbers[1:])
+        if values:
+            found[name] = (min(values), max(values) if wide else min(values))
     return found
 
 
@@ -477,29 +482,36 @@ spacing = layer_spacing(arguments.kit_lefs.split()[0])
 covered_by_layer = {layer: db.Region([db.Box(*box) for box in boxes]) for layer, boxes in obstructions.items()}
 buried = []
 walled = []
+widened = []
 for name, pin in sorted(macro["pins"].items()):
     for layer, boxes in sorted(pin["shapes"].items()):
         covered = covered_by_layer.get(layer, db.Region())
         if layer not in spacing:
             fail("pin %s is on %s, which has no spacing in %s" % (name, layer, arguments.kit_lefs.split()[0]))
             continue
+        least, widest = spacing[layer]
         for box in boxes:
             shape = db.Box(*box)
-            space = max(value for least, value in spacing[layer] if least <= min(shape.width(), shape.height()))
-            strip = shape.enlarged(space, 0) if shape.height() >= shape.width() else shape.enlarged(0, space)
+            across = (lambda space: shape.enlarged(space, 0)) if shape.height() >= shape.width() \
+                else (lambda space: shape.enlarged(0, space))
             if not (covered & db.Region(shape)).is_empty():
                 buried.append((name, layer, box))
-            elif not (covered & db.Region(strip)).is_empty():
-                walled.append((name, layer, box, space))
+            elif not (covered & db.Region(across(least))).is_empty():
+                walled.append((name, layer, box, least))
+            elif not ((covered & db.Region(across(widest))) - metal.get(layer, db.Region())).is_empty():
+                widened.append((name, layer, box, widest))
 for name, layer, box in buried[:10]:
     fail("pin %s under an obstruction of its layer at %s" % (name, box_text(layer, box)))
 for name, layer, box, space in walled[:10]:
     fail("pin %s at %s has an obstruction within %s um beside it" % (name, box_text(layer, box), um(space)))
-print("abstract match: pin shapes under an obstruction of their layer %d, without a clear strip beside them %d" % (
-    len(buried), len(walled)))
-if len(buried) > 10 or len(walled) > 10:
-    fail("%d pin shapes under obstructions and %d without a clear strip, the first ten of each listed" % (
-        len(buried), len(walled)))
+for name, layer, box, space in widened[:10]:
+    fail("pin %s at %s has an obstruction over no metal of the layout within %s um beside it" % (
+        name, box_text(layer, box), um(space)))
+print("abstract match: pin shapes under an obstruction of their layer %d, without a clear strip %d, "
+      "with a wider obstruction than the metal near them %d" % (len(buried), len(walled), len(widened)))
+if max(len(buried), len(walled), len(widened)) > 10:
+    fail("%d pin shapes under obstructions, %d without a clear strip and %d with a wider obstruction near "
+         "them, the first ten of each listed" % (len(buried), len(walled), len(widened)))
 
 # nothing of the block on the chip's grid layers
 for layer in grid_layers:
