@@ -1,6 +1,7 @@
 # targets of the specification that the sign-off command does not measure
 CHECKS_DIR := $(BUILD)/checks
-OWN_CHECKS := check_clock_tree check_slvt_share check_scan_flush check_reset_xcheck check_views_match check_abstract_match
+OWN_CHECKS := check_clock_tree check_slvt_share check_scan_flush check_reset_xcheck check_views_match check_abstract_match \
+  check_top_trial
 
 # Each check judges the final layout or netlist, or the latest stage until the flow has made
 # one, and prints which it read. A layout or netlist can be named instead.
@@ -88,4 +89,20 @@ check_reset_xcheck: $(CELL_MODELS)
 	grep '^reset xcheck:' $(CHECKS_DIR)/reset_xcheck/run.log; \
 	if [ $$status -ne 0 ] || ! grep -q '^reset xcheck: 0 unknown samples' $(CHECKS_DIR)/reset_xcheck/run.log; then \
 	  grep -v '^reset xcheck:' $(CHECKS_DIR)/reset_xcheck/run.log | tail -5; echo "reset xcheck: FAIL"; exit 1; \
+	fi
+
+# a trial top of four instances built from the LEF abstract and the kit's technology LEF alone,
+# routed by the router in the channels, with the chip's M8 straps over the blocks
+TRIAL_LEF ?= $(VIEWS_DIR)/$(TOP).lef
+.PHONY: check_top_trial
+check_top_trial:
+	@mkdir -p $(CHECKS_DIR)/top_trial
+	@TOP=$(TOP) TRIAL_LEF=$(TRIAL_LEF) TRIAL_RESULTS=$(CHECKS_DIR)/top_trial \
+	  $(PNR_RUN) checks/top_trial.tcl > $(CHECKS_DIR)/top_trial/run.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ]; then grep -v '^top trial:' $(CHECKS_DIR)/top_trial/run.log | tail -5; fi; \
+	grep '^top trial:' $(CHECKS_DIR)/top_trial/run.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^top trial: 0 failed$$' $(CHECKS_DIR)/top_trial/run.log; then \
+	  grep -q '^top trial: [0-9]* failed$$' $(CHECKS_DIR)/top_trial/run.log \
+	    || echo "top trial: FAIL, stopped with status $$status before its count"; \
+	  exit 1; \
 	fi

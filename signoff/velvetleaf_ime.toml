@@ -141,3 +141,11 @@ command = "make check_abstract_match"
 says = "FAIL pin fab_rsp_data[100] under an obstruction of its layer"
 needs = ["build/pnr/6_final.def", "build/pnr/6_final.gds", "build/pnr/views/velvetleaf_ime.lef"]
 release = true
+
+[[fault]]
+name = "top_trial_narrow_gap"
+build = "tclsh tests/faults/top_trial_narrow_gap.tcl"
+command = "make check_top_trial"
+says = "channel ime_0 to ime_1 has 49 M5 tracks for 124 ports"
+needs = ["build/pnr/views/velvetleaf_ime.lef"]
+release = true
