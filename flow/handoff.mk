@@ -84,6 +84,9 @@ handoff: $(PNR_DIR)/6_final.gds views $(HANDOFF_SDCS) $(HANDOFF_TIMING) $(HANDOF
 # the packaged abstract against the layout it stands for
 	@$(MAKE) --no-print-directory check_abstract_match ABSTRACT_LEF=$(HANDOFF_PACKAGE)/lef/$(TOP).lef
 	@$(call handoff_put,$(CHECKS_DIR)/abstract_match/run.log,reports/abstract_match.log,the LEF abstract checked against the final DEF and GDS)
+	@$(MAKE) --no-print-directory check_top_trial TRIAL_LEF=$(HANDOFF_PACKAGE)/lef/$(TOP).lef
+	@grep '^top trial:' $(CHECKS_DIR)/top_trial/run.log > $(HANDOFF_WORK)/top_trial.txt
+	@$(call handoff_put,$(HANDOFF_WORK)/top_trial.txt,reports/top_trial.txt,routing trial of four instances from the packaged LEF at the documented pitch)
 
 # manifest: every file with its digest, the commit and the state of the work tree
 	@tab=$$(printf '\t'); commit=$$(git rev-parse HEAD) || exit 1; changed=$$(git status --porcelain | wc -l); \
