@@ -1,5 +1,5 @@
-Velvetleaf-IME timing views and their check
-===========================================
+Velvetleaf-IME hand-off views and their checks
+==============================================
 
 The routed macro ``velvetleaf_ime`` is handed over with a Liberty view at each
 of three corners, written from the routed block and the same extraction that
@@ -7,7 +7,10 @@ sign-off makes of it.
 The top times each of the four instances from these views with its own
 constraints and derates, so every port arc and the clock latency of a view
 must agree with the block's own timing in the same context within 5 ps. The
-figures below are from run r12, the whole sign-off of release 1.0.
+figures below are from run r12, the whole sign-off of release 1.0, and hold
+for release 1.1 (run r14), whose layout and views are the same. The LEF
+abstract of release 1.1 opens its pins to a top's router, and a routing trial
+of four instances checks that.
 
 Views
 -----
@@ -185,6 +188,91 @@ makes the view early in setup and in hold, by up to 4.5 ps in setup
 wire). The hold side is optimistic, so a top that times hold from the views should keep 4 ps of margin
 at the block's inputs.
 
+Abstract and routing trial
+--------------------------
+
+The abstract writer takes each pin's own wiring as an obstruction, and its
+bloat joins the obstructions of neighbouring pins, so in release 1.0 every
+one of the 775 pins lay under an obstruction of its own layer, 713 of them
+wholly inside one rectangle. None of the writer's settings (bloat factors 0,
+1 and 10, occupied layers, edge detail) left a pin open. ``make views`` now
+passes the writer's LEF through a step of the project's own
+(``flow/abstract_pins.py``), which reads the pins from that LEF and the
+block's metal from the final DEF, cuts a strip beside each pin out of the
+obstructions of its layer and writes the result with a header that says so.
+The strips are as wide as the kit's spacing to wide metal (0.072 um on M4, M5
+and M7), because the kit spaces an obstruction as metal of its drawn width.
+A first cut at the least spacing (0.024 um) left 6,669 spacing markers in the
+trial below. Five block wires on M5 inside the strips stay obstructed as
+drawn.
+
+``make check_abstract_match`` holds the LEF to the final layout. Besides
+size, pins, pin plan, matched offsets and metal under obstructions, it fails
+a pin under an obstruction of its layer, a pin with an obstruction within the
+layer's least spacing beside it, and an obstruction within the spacing to
+wide metal that is wider than the block's metal there.
+
+``make check_top_trial`` builds a top from the kit's technology LEF and the
+block's LEF alone, with no netlist or DEF of the block:
+
+* four instances in R0 at the pitch of the integration notes (199.920 um,
+  gap 7.68 um), with 7.68 um at both ends of the row and 4.8 um bands north
+  and south
+* one net and one top port on M5 for each of the 3,092 signal pins, straight
+  above each north pin, straight below each south pin, and at the north end
+  of its channel for each APB and scan pin
+* keep-outs over each instance on M1 to M7, open only along the pins' strips,
+  so that nothing of the chip is routed over a block
+* the chip's M8 straps (1.6 um, VDD every 10 um from y 5 um and VSS from y
+  10 um of the instance) across the row, with pdngen's vias onto the blocks'
+  M7 supply pins
+
+The router routes it globally and in detail on M2 to M7 with four threads.
+The trial passes with no pin or port without an access point, no overflow in
+the global route, a via at every crossing of a strap with a supply pin of its
+net, no open net by its own connectivity check, no wire inside an outline
+outside the pins' strips, and no marker of the router's rule check. It
+reports each channel's used tracks at its busiest cut. Its fault narrows the
+gap to 2.4 um, where the trial's ports no longer fit a channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.0 LEF (r13)
+     - release 1.1 LEF (r13, r14)
+   * - pins and ports without an access point
+     - 0 of 6,184
+     - 0 of 6,184
+   * - global-route overflow
+     - 0
+     - 0
+   * - crossings without a via
+     - 0 of 1,444
+     - 0 of 1,444
+   * - open nets
+     - 0 of 3,092
+     - 0 of 3,092
+   * - wires over a block
+     - 0
+     - 0
+   * - rule-check markers
+     - 48
+     - 0
+   * - busiest channel cut, used of tracks
+     - 124 of 489
+     - 124 of 489
+   * - result
+     - fail
+     - pass
+
+The router reached every pin of the release 1.0 LEF, even those under an
+obstruction, but left 48 spacing markers (44 on M5, 4 on M4), the same 12
+pins on each instance. A router or checker that takes an obstruction as
+another net's metal finds no clear access to a pin inside one, which held for
+713 pins, and this trial does not show how such a tool fares. On the release
+1.1 LEF the top routed clean.
+
 Not checked
 -----------
 
@@ -196,7 +284,9 @@ Not checked
   figure that rests on the paths through them is an estimate.
 * The views were compared with OpenROAD's timing of the block, which is the
   timer of sign-off, but not by sign-off itself.
-* Access to the LEF's pins from a top's router. The abstract writer draws an
-  obstruction over each layer that covers the pins of that layer too (all 775
-  pins, the M7 supply straps included), and no routing trial at a top was
-  made.
+* The routing trial judges routing alone: no timing at the top, no crosstalk,
+  no M9 grid and no IR drop at the top. It was routed by the flow's router
+  only, and its M7 to M8 via arrays were not rule-checked on their own.
+* The trial's ports stand at the channels' north ends, one M5 track each, so
+  it cannot try a gap under 6.0 um, and it routes every APB and scan net on
+  its own where a chip shares the APB bus. It tried R0 only.

@@ -7,9 +7,12 @@ channels, between the controllers on the south and the coherent fabric on the
 north. The function, ports and registers are given in the Velvetleaf-IME
 specification and the Velvetleaf-IME interface specification.
 
-The figures in these notes are read from the routed layout of release 1.0,
-run r12, its whole sign-off, its LEF abstract and its Liberty views, unless a
-figure names another run. The layout of r12 is the same DEF as that of r07.
+The figures in these notes are read from the routed layout of release 1.1,
+run r14, its whole sign-off, its LEF abstract and its Liberty views, unless a
+figure names another run. The layout of r14 is the same DEF as that of r07 and
+of release 1.0 (r12). Pin access and the channel between instances are taken
+from the routing trial of r13 and r14 (Velvetleaf-IME hand-off views and their
+checks, section Abstract and routing trial).
 Figures that rest on the typical-only views of the memory macros are marked as
 estimates.
 
@@ -29,7 +32,8 @@ Views
      - abstract of 192.240 x 96.120 um with signal pins on M5 (north and
        south) and M4 (west and east), supply pins on M7, and obstructions on
        M1 to M7 that follow the block's metal, and on the threshold-voltage
-       implant layers
+       implant layers. No obstruction covers a pin or enters the strip
+       beside it (see Pin access).
    * - Liberty, SS
      - 0.63 V, 100 C
    * - Liberty, TT
@@ -49,7 +53,7 @@ Each Liberty view is built from the routed block with its extracted
 parasitics, one corner per session, from constraints without driving cells.
 Its port arcs and its clock latency must agree with the block's own timing in
 the same context within 5 ps, and the project's view check compares them at
-every corner (Velvetleaf-IME timing views and their check). The views of r12
+every corner (Velvetleaf-IME hand-off views and their checks). The views of r12
 agree within 4.5 ps on every port arc and within 0.1 ps in clock latency at
 every corner. The project's abstract check holds the LEF to the final layout
 for its size, every pin's layer and box, the pin plan, the matched offsets
@@ -154,6 +158,39 @@ The APB pins rise from south to north in the order ``apb_clk``,
 ``apb_pwdata`` and ``apb_prdata`` (each from bit 0), ``apb_pready`` and
 ``apb_pslverr``. The scan pins are listed under Scan.
 
+Pin access
+~~~~~~~~~~
+
+No obstruction of the LEF covers a pin, and beside every pin, over its whole
+length, lies a strip that no obstruction enters. A signal pin's strip runs
+from the die edge to the pin's inner end, so a top wire can come straight in
+on the pin's layer. The kit spaces an obstruction as metal of its drawn width
+(``USEMINSPACING OBS OFF``), so the strips are as wide as the spacing to wide
+metal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - layer
+     - strip beside each side of the pin
+   * - north and south
+     - M5
+     - 0.072 um
+   * - west and east
+     - M4
+     - 0.072 um
+   * - supply straps
+     - M7
+     - 0.072 um
+
+Five wires of the block on M5 run inside such strips, 0.024 um from a pin
+(near x 24.588, 161.004, 161.100 and 169.644 um on the north edge and
+97.980 um on the south edge). The LEF obstructs each of them exactly as
+drawn, so it counts as the narrow wire that it is. Every other shape of the
+block's metal on M1 to M7 lies under an obstruction, which the project's
+abstract check confirms against the final layout.
+
 Instance pitch
 ~~~~~~~~~~~~~~
 
@@ -161,9 +198,15 @@ The chip routes no signal over the block, whose M1 to M7 are its own and
 whose M8 and M9 carry only the chip's power grid, so the APB and scan nets are
 wired in the channels between the instances. With every instance in R0, each
 channel holds the scan pins of the instance to its west and the APB pins of
-the instance to its east. The width is derived for the worst cross-section,
-in which every net runs the whole channel to its north end, toward the
-fabric.
+the instance to its east. The gap is judged at the worst cross-section, in
+which every net runs the whole channel to its north end, toward the fabric.
+
+The routing trial of r14 built a top from the LEF abstract alone, with four
+instances at this pitch, one top port for each signal pin (straight above the
+north pins, straight below the south pins, and at the north end of its
+channel for each APB and scan pin), the chip's M8 straps over the blocks, and
+nothing of the chip over a block. The router routed it in full on M2 to M7.
+The tracks counted below keep the layer's spacing to both block outlines.
 
 .. list-table::
    :header-rows: 1
@@ -173,20 +216,14 @@ fabric.
      - value
    * - nets leaving into one channel
      - 83 APB and 41 scan, 124
-   * - vertical tracks beside the M4 pins
-     - M3 at 0.036 um and M5 at 0.048 um, 48.6 per um. M7 stays free for
-       the chip.
-   * - share of the tracks used
-     - one half, for the via where each M4 stub turns and for the router's
-       detours
-   * - wiring width
-     - 124 / (0.5 x 48.6) = 5.10 um
-   * - clearance to the blocks
-     - the blocks' M5 obstructions come within 0.048 um and their M3
-       obstructions within 0.144 um of the die edge, so about one track on
-       each side, 0.1 um
-   * - least gap
-     - 5.2 um
+   * - tracks across a 7.68 um channel
+     - M3 212, M5 159, M7 118 or 119, together 489 or 490
+   * - used at the busiest cut, M2 to M7 (r14)
+     - 124 (M3 28 to 30, M5 66 to 68, M7 26 to 29), 365 or 366 free
+   * - used at the busiest cut, M7 left free (r13)
+     - 124 of 371 tracks, 247 free
+   * - least gap routed by the trial (r13)
+     - 6.0 um, on M2 to M7 and with M7 left free
    * - recommended gap
      - 7.68 um (160 M5 tracks)
    * - instance pitch
@@ -194,9 +231,15 @@ fabric.
    * - four instances, first origin to last east edge
      - 3 x 199.920 + 192.240 = 792.000 um
 
-The recommended gap leaves half as much again as the least gap. West of the
-first instance and east of the last, the same count gives 3.4 um for the 83
-APB nets and 1.7 um for the 41 scan nets, plus the clearance.
+Below 6.0 um the trial's own ports, one M5 track each at the channel's north
+end, no longer fit. The routing there used a third of the tracks (43% with
+M7 left free), so the wiring alone would fit a narrower channel, but no
+narrower gap was routed.
+The recommended gap is 28% wider than the least gap that routed, and at it
+the busiest cut uses a quarter of the tracks, or a third with M7 left free.
+The trial gave the ends of the row the same 7.68 um. The west end carried the
+83 APB nets of the first instance and the east end the 41 scan nets of the
+last, at most 83 of 490 tracks.
 
 The pitch is a whole number of M5 tracks, so that the pins of every instance
 fall on the chip's tracks. An instance in R0 needs its x and y origin on a
@@ -209,7 +252,7 @@ of each instance sit 0.08 um west of its neighbour's pattern, which does not
 matter, because the chip's M8 straps cross them anywhere along their length.
 
 Alternating R0 and MY does not narrow the row. It puts 166 APB nets into one
-channel (6.8 um of wiring) and 82 scan nets into the next (3.4 um), and it
+channel and 82 scan nets into the next, which the trial did not try, and it
 reverses the bit order of every second instance.
 
 Power
@@ -266,6 +309,11 @@ wire of the chip above it. Sign-off fed the block's IR-drop analysis at
 exactly such crossings, with M8 VDD straps at y 5 to 95 um and M8 VSS straps
 at y 10 to 90 um, each every 10 um, which gives 190 VDD and 171 VSS feed
 points.
+
+The routing trial laid such straps (1.6 um wide) across the four instances
+and the channels, and pdngen placed a via at each of the 1,444 crossings with
+the blocks' M7 supply pins. The trial did not rule-check these via arrays
+apart from the router's own check of the whole top, and laid no M9.
 
 .. list-table::
    :header-rows: 1
