@@ -3,7 +3,7 @@ Layout runs
 
 Each row is one run of the flow on the full design. Setup figures are at SS with 5% OCV
 and 28 ps of uncertainty, hold figures at FF. Figures before routing are the flow's own
-estimates; r06, r07, r10 and r12 are sign-off's extraction and timing. Each run that decided something has a
+estimates; r06, r07, r10, r12 and r14 are sign-off's extraction and timing. Each run that decided something has a
 record beside this table.
 
 .. list-table::
@@ -139,3 +139,23 @@ record beside this table.
      - 0
      - 7,693
      - r12_clean_checkout.rst
+   * - r13
+     - 09ba7da
+     - views of r12 written again, routing trial of four instances
+     - n/a
+     - n/a
+     - n/a
+     - 0 (trial)
+     - 48 (1.0 LEF), 0 (1.1 LEF), trial
+     - 7,693
+     - r13_abstract_pin_access.rst
+   * - r14
+     - 09ba7da
+     - clean checkout, GDS, views, whole sign-off, routing trial, release 1.1
+     - +125.2
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 7,693
+     - r14_release_1_1.rst
