@@ -50,6 +50,14 @@ The project's own checks::
   own checks failed: none
   floorplan targets: 0 failed
 
+``make handoff HANDOFF_SIGNOFF=build/signoff_release`` then packed 29 files and
+MANIFEST.tsv from this build at commit 8a37b7c with a clean work tree, the
+release run's reports among them, with the abstract check and the routing
+trial run again on the packaged LEF (both 0 failed)::
+
+  # sign-off build/signoff_release: PASS release, of this layout, netlist and constraints
+  lef/velvetleaf_ime.lef  66d0a2080875773eb48b0909e80428ea93f79518e090820cad05a4559afd54be  803528  LEF abstract
+
 The trial's channel use at the busiest cut is that of r13 (124 of 489 or 490
 tracks between instances, 365 or 366 free, 1,953 of 2,449 free over the five
 channels), and it ran in 3.4 s.
