@@ -1,14 +1,21 @@
 # velvetleaf_ime build; tool commands and options come from tools/tools.mk
 TOP := velvetleaf_ime
-BUILD := build
 THREADS ?= 8
+
+# speed grade: empty for the released 1.0625 GHz part, 1200 for the 1.2 GHz one; each grade has its
+# own design description (which holds the core period), sign-off configuration and build folder
+GRADE ?=
+CONFIG := $(TOP)$(GRADE:%=_%)
+export DESIGN_FILE := design$(GRADE:%=_%).json
+BUILD := build$(GRADE:%=/$(CONFIG))
+CLK_PERIOD_NS := $(shell python3 -c "import json;print([c['period_ns'] for c in json.load(open('$(DESIGN_FILE)'))['clocks'] if c['port'] == 'clk'][0])")
 
 # the kit's platform, from the environment where it is set
 export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
 
-RTL_FILES := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
+RTL_FILES := $(shell python3 -c "import json;print(' '.join(json.load(open('$(DESIGN_FILE)'))['files']))")
 
 .PHONY: all ci signoff model-test function early FORCE
 all: place
@@ -33,20 +40,27 @@ model-test:
 # sign-off's function group on the sources: bench, mutants and coverage
 CI_DIR := $(BUILD)/ci
 function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage -j 8 --out $(CI_DIR)/function
+	signoff run signoff/$(CONFIG).toml --only lock,design,bench,mutants,coverage -j 8 --out $(CI_DIR)/function
 
 # constraints and taps on the placed layout
 early: $(PNR_DIR)/5_place.def
-	signoff run signoff/$(TOP).toml --early $(PNR_DIR)/5_place.def --out $(CI_DIR)/early
+	signoff run signoff/$(CONFIG).toml --early $(PNR_DIR)/5_place.def --out $(CI_DIR)/early
 
-# the landing test: model, bench, synthesis, placement, equivalence of the placed netlist,
-# early sign-off and the floorplan targets; each step counts, and any miss fails the run
-CI_STEPS := model-test function synth equiv-synth place equiv-layout early check_floorplan
+# the landing test: model, then for each grade the bench, synthesis, placement, equivalence of the
+# placed netlist, early sign-off and the floorplan targets; each step counts, and any miss fails the run
+CI_GRADES := $(TOP) $(TOP)_1200
+CI_STEPS := function synth equiv-synth place equiv-layout early check_floorplan
 ci:
 	@passed=0; failed=0; missed=""; \
-	for step in $(CI_STEPS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
+	echo "== model-test"; \
+	if $(MAKE) --no-print-directory model-test; then passed=$$((passed + 1)); else failed=$$((failed + 1)); missed="$$missed model-test"; fi; \
+	for grade in $(CI_GRADES); do \
+	  setting=$$([ $$grade = $(TOP) ] || echo GRADE=$${grade#$(TOP)_}); \
+	  for step in $(CI_STEPS); do \
+	    echo "== $$grade $$step"; \
+	    if $(MAKE) --no-print-directory $$setting $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); missed="$$missed $$grade:$$step"; fi; \
+	  done; \
 	done; \
 	echo "ci missed:$${missed:- none}"; \
 	echo "$$passed passed, $$failed failed"; \
@@ -54,15 +68,15 @@ ci:
 
 # the whole sign-off: every stage to GDS and the views, the sign-off command, then the project's own
 # checks of the targets that the command does not measure
-SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)
+SIGNOFF_DIR := $(BUILD)/signoff/$(CONFIG)
 # feed points of the IR-drop analysis follow the M7 supply straps of the final layout
-signoff/$(TOP).power.toml: $(PNR_DIR)/6_final.def checks/power_sources.py
+signoff/$(CONFIG).power.toml: $(PNR_DIR)/6_final.def checks/power_sources.py
 	python3 checks/power_sources.py $< $@
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, --release applies the release bars
 SIGNOFF_ARGS ?=
-signoff: gds views final_picture signoff/$(TOP).power.toml
-	signoff run signoff/$(TOP).toml -j 4 --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS); status=$$?; \
+signoff: gds views final_picture signoff/$(CONFIG).power.toml
+	signoff run signoff/$(CONFIG).toml -j 4 --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) --no-print-directory own-checks check_floorplan || status=1; \
 	exit $$status
 

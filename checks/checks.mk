@@ -25,8 +25,8 @@ own-checks:
 
 # insertion delay, skew and port registers at every corner in both modes
 check_clock_tree:
-	TOP=$(TOP) RESULTS_DIR=$(PNR_DIR) CLOCK_DEF=$(CLOCK_DEF) CLOCK_RESULTS=$(CHECKS_DIR)/clock_tree \
-	  SIGNOFF_PARASITICS=$(BUILD)/signoff/$(TOP)/parasitics TIMER=$(OPENROAD) \
+	TOP=$(TOP) RESULTS_DIR=$(PNR_DIR) CLOCK_DEF=$(CLOCK_DEF) CLOCK_RESULTS=$(CHECKS_DIR)/clock_tree CLK_PERIOD_NS=$(CLK_PERIOD_NS) \
+	  SIGNOFF_PARASITICS=$(BUILD)/signoff/$(CONFIG)/parasitics TIMER=$(OPENROAD) \
 	  $(OPENROAD) -no_splash -exit checks/clock_tree.tcl
 
 # Liberty views against the routed block's own timing at every corner, in the views' constraints
@@ -34,7 +34,7 @@ check_clock_tree:
 check_views_match:
 	TOP=$(TOP) VIEWS_DIR=$(VIEWS_DIR) VIEWS_RESULTS=$(CHECKS_DIR)/views_match VIEWS_LAYOUT=$(PNR_DIR)/6_final.def \
 	  VIEWS_SDC=$(VIEWS_DIR)/$(TOP)_func.sdc VIEWS_LOCKED_SDC=constraints/$(TOP)_func.sdc VIEWS_SPEF=$(VIEWS_DIR)/$(TOP).spef \
-	  SIGNOFF_PARASITICS=$(BUILD)/signoff/$(TOP)/parasitics TIMER=$(OPENROAD) \
+	  SIGNOFF_PARASITICS=$(BUILD)/signoff/$(CONFIG)/parasitics TIMER=$(OPENROAD) \
 	  $(OPENROAD) -no_splash -exit checks/views_match.tcl
 
 # the LEF abstract against the final layout: outline, pins and their plan, obstructions
@@ -79,12 +79,12 @@ check_scan_flush: $(CELL_MODELS)
 	  grep -v '^scan flush:' $(CHECKS_DIR)/scan_flush/run.log | tail -5; echo "scan flush: FAIL"; exit 1; \
 	fi
 
-# control outputs after both resets at their minimum lengths, from an unknown start
+# control outputs after both resets at their minimum lengths for the grade's clk period, from an unknown start
 check_reset_xcheck: $(CELL_MODELS)
 	@mkdir -p $(CHECKS_DIR)/reset_xcheck
 	@netlist=$(check_netlist); echo "reset xcheck: netlist $$netlist"; \
 	test -f $$netlist || { echo "reset xcheck: FAIL no netlist"; exit 1; }; \
-	$(call gate_sim,reset_xcheck,$(CELL_MODELS) $(MACRO_MODELS) $$netlist checks/reset_xcheck.sv,) \
+	$(call gate_sim,reset_xcheck,$(CELL_MODELS) $(MACRO_MODELS) $$netlist checks/reset_xcheck.sv,+period_ns=$(CLK_PERIOD_NS)) \
 	  > $(CHECKS_DIR)/reset_xcheck/run.log 2>&1; status=$$?; \
 	grep '^reset xcheck:' $(CHECKS_DIR)/reset_xcheck/run.log; \
 	if [ $$status -ne 0 ] || ! grep -q '^reset xcheck: 0 unknown samples' $(CHECKS_DIR)/reset_xcheck/run.log; then \

@@ -1,7 +1,13 @@
 # targets of the specification, in ps
 set insertion_limit 350.0
 set skew_limit 80.0
-set port_offset_limit 40.0
+
+# The port registers keep the plan's 40 ps from the mean arrival, or 5% of the grade's clk
+# period where that is less, since sign-off holds them to 5%.
+if {![info exists ::env(CLK_PERIOD_NS)] || ![string is double -strict $::env(CLK_PERIOD_NS)]} {
+  error "no clk period in CLK_PERIOD_NS"
+}
+set port_offset_limit [expr {min(40.0, 0.05 * 1000.0 * $::env(CLK_PERIOD_NS))}]
 set modes {func shift}
 set corners {SS TT FF}
 set clocks {clk apb_clk}

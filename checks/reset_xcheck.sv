@@ -2,11 +2,26 @@ module reset_xcheck;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int CORE_RESET_CYCLES = 48;
   localparam int APB_RESET_CYCLES = 4;
   localparam int CHECKED_CYCLES = 64;
-  localparam realtime CLK_PERIOD = 941ps;
   localparam realtime APB_PERIOD = 10ns;
+
+  // The grade's clk period comes from +period_ns. The core reset minimum follows it: the
+  // least length whose edges in reset cover 40 ns and three clk edges, and one edge more.
+  real period_ns = 0.0;
+  int clock_high_ps;
+  int clock_low_ps;
+  int core_reset_cycles;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns) || period_ns <= 0.0) begin
+      $display("reset xcheck: FAIL no clk period, +period_ns is needed");
+      $fatal(1);
+    end
+    clock_high_ps = $rtoi(period_ns * 500.0);
+    clock_low_ps = $rtoi(period_ns * 1000.0 + 0.5) - clock_high_ps;
+    core_reset_cycles = $rtoi($ceil(40.0 / period_ns)) + 5;
+  end
 
   logic clk = 1'b0;
   logic apb_clk = 1'b0;
@@ -71,10 +86,13 @@ module reset_xcheck;
     .scan_out      (scan_out)
   );
 
-  // clk at 941 ps, apb_clk at 10 ns
-  always begin
-    #470ps clk = 1'b1;
-    #471ps clk = 1'b0;
+  // clocks
+  initial begin
+    #0;
+    forever begin
+      #(clock_high_ps * 1ps) clk = 1'b1;
+      #(clock_low_ps * 1ps) clk = 1'b0;
+    end
   end
 
   always begin
@@ -125,10 +143,11 @@ module reset_xcheck;
 
   initial begin
     int unknown_samples;
-    #(CORE_RESET_CYCLES * CLK_PERIOD);
+    #0;
+    #(core_reset_cycles * (clock_high_ps + clock_low_ps) * 1ps);
     rst_n = 1'b1;
     core_checked = 1'b1;
-    $display("reset xcheck: rst_n released at %t after %0d clk cycles", $realtime, CORE_RESET_CYCLES);
+    $display("reset xcheck: rst_n released at %t after %0d clk cycles of %0.3f ns", $realtime, core_reset_cycles, period_ns);
     repeat (CHECKED_CYCLES) @(posedge clk);
     @(negedge clk);
     #1ps;

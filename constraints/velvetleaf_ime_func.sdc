@@ -1,7 +1,18 @@
 source /opt/signoff/sdc.tcl
 
+# The core period is the speed grade's, from the clk entry of its design description, which
+# DESIGN_FILE names (design.json when it is unset).
+set design_file [expr {[info exists ::env(DESIGN_FILE)] ? $::env(DESIGN_FILE) : "design.json"}]
+set design_channel [open $design_file]
+set design_text [read $design_channel]
+close $design_channel
+if {![regexp {"port": "clk",\s*"period_ns": ([0-9.]+)} $design_text -> core_period_ns]} {
+  error "no period of clk in $design_file"
+}
+set core_period [expr {round($core_period_ns * 1000.0)}]
+
 # clocks
-create_clock -name clk -period 941 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name apb_clk -period 10000 [get_ports apb_clk]
 
 source [file join [file dirname [info script]] velvetleaf_ime_common.sdc]
@@ -74,7 +85,7 @@ set_output_delay {*}$core_clock -min 0 $core_outputs
 
 # Each crossing between clk and apb_clk is a qualified four-phase handshake or a two-flop
 # synchronizer, so one core period bounds the skew of the qualified bits and hold does not apply.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]

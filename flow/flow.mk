@@ -4,7 +4,7 @@ PNR_REPORTS := $(PNR_DIR)/reports
 PNR_STAMPS := $(BUILD)/stamps/pnr
 FLOW_SDC := constraints/$(TOP)_flow.sdc
 FLOW_SDC_FILES := $(FLOW_SDC) constraints/$(TOP)_func.sdc constraints/$(TOP)_common.sdc
-FLOW_COMMON := flow/libraries.tcl $(FLOW_SDC_FILES)
+FLOW_COMMON := flow/libraries.tcl $(FLOW_SDC_FILES) $(DESIGN_FILE)
 OPENROAD ?= openroad
 
 # the router runs each stage script; the place stage also sources a report hook if one is named
@@ -152,4 +152,4 @@ $(PNR_REPORTS)/final.png: $(PNR_DIR)/6_final.def flow/picture.tcl
 # timing and layout groups of sign-off on the final layout
 PD_SIGNOFF_DIR := $(BUILD)/pd_signoff
 pd_signoff: $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds
-	signoff run signoff/$(TOP).toml --only slack,clocks,electrical,placement,routing --out $(PD_SIGNOFF_DIR)
+	signoff run signoff/$(CONFIG).toml --only slack,clocks,electrical,placement,routing --out $(PD_SIGNOFF_DIR)

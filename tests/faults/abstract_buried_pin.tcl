@@ -1,6 +1,6 @@
 # deliberate test bug: the LEF abstract obstructs pin fab_rsp_data[100] again, as the abstract
 # writer draws it, so a top router finds no access to it
-set abstract build/pnr/views/velvetleaf_ime.lef
+set abstract [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}]/views/velvetleaf_ime.lef
 set pin {fab_rsp_data[100]}
 
 set file [open $abstract]

@@ -13,7 +13,7 @@ set sinks [expr {[info exists ::env(FAULT_SINKS)] ? $::env(FAULT_SINKS) : "g_lan
 # its pins and the extraction keeps the net whole.
 set leaf_buffer BUFx4_ASAP7_75t_L
 set delay_cell HB4xp67_ASAP7_75t_L
-set layout build/pnr/6_final.def
+set layout [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}]/6_final.def
 
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }

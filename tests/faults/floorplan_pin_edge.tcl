@@ -1,6 +1,6 @@
 # deliberate test bug: the APB pin apb_pready is placed on the east edge of the placed layout,
 # mirrored from its place on the west edge
-set layout build/pnr/5_place.def
+set layout [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}]/5_place.def
 set port apb_pready
 
 set file [open $layout]

@@ -1,6 +1,6 @@
 # deliberate test bug: the key table is turned by 180 degrees in place in the placed layout,
 # so its pins face away from the spine's logic
-set layout build/pnr/5_place.def
+set layout [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}]/5_place.def
 set macro u_key_table.u_sram.u_macro
 
 set file [open $layout]

@@ -1,6 +1,6 @@
 # deliberate test bug: the core reset is taken off the enable of the clock gate in front of the
 # response flag registers (tag, last, err), so those registers are never clocked during reset
-set results build/pnr
+set results [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}]
 set netlist [file join $results 6_final.v]
 if {![file exists $netlist]} { set netlist [file join $results velvetleaf_ime.v] }
 set gate_pattern {*u_key_pipe.u_output_gate.*}

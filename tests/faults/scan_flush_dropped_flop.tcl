@@ -1,6 +1,6 @@
 # deliberate test bug: one scan flop's SI is stitched to the net that feeds its predecessor, so
 # the predecessor drops out of its chain and the chain is one flop shorter than the stitch reports
-set results build/pnr
+set results [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}]
 set netlist [file join $results 6_final.v]
 if {![file exists $netlist]} { set netlist [file join $results velvetleaf_ime.v] }
 

@@ -1,6 +1,6 @@
 # deliberate test bug: every cell of the four cipher lanes is swapped from LVT to SLVT, as a
 # timing repair without the SLVT bar would do
-set results build/pnr
+set results [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}]
 set layout [file join $results 6_final.def]
 if {![file exists $layout]} { set layout [lindex [lsort -dictionary [glob -nocomplain -directory $results {[0-9]*.def}]] end] }
 if {$layout eq ""} { puts "no layout in $results"; exit 1 }

@@ -1,6 +1,6 @@
 # deliberate test bug: the TT view's late clock-to-output arc of fab_rsp_valid is 10 ps later
 # on its rising edge than the routed block
-set view build/pnr/views/velvetleaf_ime_tt.lib
+set view [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}]/views/velvetleaf_ime_tt.lib
 set port fab_rsp_valid
 set shift_ps 10.0
 
