@@ -46,7 +46,7 @@ set_reset_inputs {rst_n apb_rst_n}
 set_keep_hierarchy {ime_lane ime_mask_pipe ime_key_pipe ime_tag_state ime_key_table ime_req_path ime_apb ime_cfg}
 link_design
 
-read_sdc -read_dir /opt/signoff $sdc
+read_sdc -read_dir /opt/signoff -read_dir [pwd] $sdc
 
 # clock gates are instantiated for every stage group and must stay as written
 set_dont_touch [get_cells -hierarchical *u_icg]

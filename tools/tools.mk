@@ -24,7 +24,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 .PHONY: synth equiv-synth
 synth: $(SYNTH_NETLIST)
 
-$(BUILD)/stamps/synth.sum: tools/synth.tcl $(wildcard constraints/*.sdc) FORCE ; $(stamp)
+$(BUILD)/stamps/synth.sum: tools/synth.tcl $(wildcard constraints/*.sdc) $(DESIGN_FILE) FORCE ; $(stamp)
 
 $(SYNTH_NETLIST): $(BUILD)/stamps/rtl.sum $(BUILD)/stamps/synth.sum
 	rm -rf $(SYNTH_DIR)
@@ -32,6 +32,7 @@ $(SYNTH_NETLIST): $(BUILD)/stamps/rtl.sum $(BUILD)/stamps/synth.sum
 	$(SYNTH) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl \
 	  $(TOP) $(SYNTH_DIR) $(SYNTH_THREADS) $(SYNTH_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@! grep 'SDC-002' $(SYNTH_DIR)/synth.log || { echo "synthesis: FAIL a constraint was not read"; rm -f $@; exit 1; }
 	grep -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log || true
 	sed -n '1,/^total/p' $(SYNTH_DIR)/cells.rpt
 
