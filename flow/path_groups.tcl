@@ -1,0 +1,126 @@
+source flow/corners.tcl
+set reports $::env(REPORTS_DIR)
+set spef $::env(PATHS_SPEF)
+set corner [expr {[info exists ::env(PATHS_CORNER)] ? $::env(PATHS_CORNER) : "ss"}]
+set path_count 40000
+
+read_corner_stage $::env(RESULTS_DIR)/6_final.odb [list $corner]
+read_spef $spef
+
+# where a path runs, from its start and end; the first match wins
+set macro_pattern {u_tag_state.g_bank*.u_macro u_key_table.u_sram.u_macro}
+proc path_group {start end} {
+  global macro_pattern
+  set start [string map {\\ {}} $start]
+  set end [string map {\\ {}} $end]
+  foreach pattern $macro_pattern {
+    if {[string match $pattern* $start]} { return "SRAM reads" }
+  }
+  foreach pattern $macro_pattern {
+    if {[string match $pattern* $end]} { return "SRAM writes" }
+  }
+  if {[string match *u_icg* $end]} { return "clock gates" }
+  if {[string first / $start] < 0 || [string first / $end] < 0} { return "port paths" }
+  if {([string match u_key_pipe.* $start] || [string match u_tag_state.rd_* $start]) && [string match g_lane* $end]} {
+    return "key broadcast"
+  }
+  if {[string match g_lane* $start] && [string match g_lane* $end]} { return "lane rounds" }
+  if {[string match u_mask_pipe.* $end]} { return "mask pipeline" }
+  return "other [lindex [split $end .] 0]"
+}
+
+proc is_port {pin} { expr {[string first / [get_full_name $pin]] < 0} }
+
+# cell and wire delay of a path in ps, its cell stages and the distance between its ends in um
+proc path_parts {path_end} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cells 0.0
+  set wires 0.0
+  set stages 0
+  set previous ""
+  set pins {}
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    set time [get_property $point arrival]
+    if {$previous ne ""} {
+      if {![is_port $previous] && ![is_port $pin] && [get_full_name [$previous instance]] eq [get_full_name [$pin instance]]} {
+        set cells [expr {$cells + $time - $previous_time}]
+        incr stages
+      } else {
+        set wires [expr {$wires + $time - $previous_time}]
+      }
+    }
+    set previous $pin
+    set previous_time $time
+    lappend pins $pin
+  }
+  set ends {}
+  foreach pin [list [lindex $pins 0] [lindex $pins end]] {
+    if {[is_port $pin]} {
+      lassign [[$block findBTerm [get_full_name $pin]] getFirstPinLocation] found x y
+    } else {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    }
+    lappend ends $x $y
+  }
+  lassign $ends x0 y0 x1 y1
+  list $cells $wires $stages [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+}
+
+set out [open $reports/path_groups_$corner.rpt w]
+set ends [find_timing_paths -path_delay max -group_path_count $path_count -endpoint_path_count 1 -sort_by_slack]
+set groups [dict create]
+foreach path_end $ends {
+  set start [get_full_name [get_property $path_end startpoint]]
+  set end [get_full_name [get_property $path_end endpoint]]
+  set slack [get_property $path_end slack]
+  set group [path_group $start $end]
+  dict lappend groups $group [list $slack $start $end $path_end]
+}
+
+# A read path is seldom the worst at its register, so the reads are gathered from the macros.
+set macros [get_cells -filter "ref_name == fakeregfile_128x64 || ref_name == fakeram7_64x256" *]
+dict set groups "SRAM reads" {}
+foreach path_end [find_timing_paths -path_delay max -from $macros -group_path_count $path_count -endpoint_path_count 1] {
+  set start [get_full_name [get_property $path_end startpoint]]
+  set end [get_full_name [get_property $path_end endpoint]]
+  dict lappend groups "SRAM reads" [list [get_property $path_end slack] $start $end $path_end]
+}
+
+foreach group [dict keys $groups] {
+  dict set groups $group [lsort -real -index 0 [dict get $groups $group]]
+}
+
+puts $out [format "%-24s %9s %9s %9s %9s  %s" group endpoints failing worst_ps tns_ps "worst path: start -> end, cell/wire ps, stages, um apart"]
+dict for {group paths} $groups {
+  set failing 0
+  set total 0.0
+  foreach path $paths {
+    lassign $path slack
+    if {$slack < 0} {
+      incr failing
+      set total [expr {$total + $slack}]
+    }
+  }
+  lassign [lindex $paths 0] worst start end path_end
+  lassign [path_parts $path_end] cells wires stages distance
+  puts $out [format "%-24s %9d %9d %9.1f %9.1f  %s -> %s, %.0f/%.0f, %d, %.1f" $group [llength $paths] $failing $worst $total \
+    $start $end $cells $wires $stages $distance]
+}
+puts $out "\nendpoints: the worst $path_count of each clock group by setup slack at $corner, one path each, SRAM reads from the macros; times in ps"
+close $out
+
+# the worst path of each group in full
+set detail [open $reports/path_groups_${corner}_paths.rpt w]
+close $detail
+dict for {group paths} $groups {
+  lassign [lindex $paths 0] worst start end
+  set pin [get_pins -quiet $end]
+  if {$pin eq ""} { set pin [get_ports $end] }
+  with_output_to_variable text { report_checks -path_delay max -to $pin -fields {slew cap fanout} -digits 1 }
+  set detail [open $reports/path_groups_${corner}_paths.rpt a]
+  puts $detail "## $group\n$text"
+  close $detail
+}
+puts "path groups: [join [dict keys $groups] {, }]"
