@@ -9,7 +9,6 @@ module velvetleaf_ime_tb;
   localparam int REQUEST_LATENCY = 2;
   localparam int RETURN_DELAY_MIN = 16;
   localparam int MASK_WRITE_OFFSET = 9;
-  localparam int CORE_RESET_CYCLES = 48;
   localparam int APB_RESET_CYCLES = 4;
   localparam int APB_TIMEOUT_CYCLES = 64;
   localparam int APB_ACCESS_LIMIT = 12;
@@ -147,6 +146,7 @@ module velvetleaf_ime_tb;
   string test_name = "vectors";
   int seed = 1;
   real period_ns = 0.941;
+  int core_reset_cycles;
   int clock_high_ps;
   int clock_low_ps;
   int errors = 0;
@@ -910,6 +910,13 @@ module velvetleaf_ime_tb;
     injections.insert(place, '{tag, record, beat, error, stray, send_edge});
   endtask
 
+  // rst_n minimum at the running period: the least length whose L - 1 edges in reset cover the 40 ns that
+  // the APB side takes to drop its request and three clk edges for the core to see it, plus one spare cycle
+  function automatic int core_reset_minimum(real period);
+    int period_ps = $rtoi(period * 1000.0 + 0.5);
+    return (40000 + period_ps - 1) / period_ps + 5;
+  endfunction
+
   // reset drivers at minimum length
   function automatic int inside_cycle_ps();
     int period_ps = clock_high_ps + clock_low_ps;
@@ -945,7 +952,7 @@ module velvetleaf_ime_tb;
     @(posedge clk);
     #(inside_cycle_ps() * 1ps);
     set_core_reset(1'b1);
-    repeat (CORE_RESET_CYCLES) @(posedge clk);
+    repeat (core_reset_cycles) @(posedge clk);
     #(inside_cycle_ps() * 1ps);
     set_core_reset(1'b0);
   endtask
@@ -962,7 +969,7 @@ module velvetleaf_ime_tb;
     for (int slot = 0; slot < SLOTS; slot++) slot_source[slot] = -1;
     fork
       begin
-        repeat (CORE_RESET_CYCLES + random_range(8)) @(posedge clk);
+        repeat (core_reset_cycles + random_range(8)) @(posedge clk);
         #(inside_cycle_ps() * 1ps);
         set_core_reset(1'b0);
       end
@@ -1354,7 +1361,7 @@ module velvetleaf_ime_tb;
     #((random_range(clock_low_ps - 2) + 1) * 1ps);
     set_core_reset(1'b1);
     request_backpressure = backpressure;
-    repeat (CORE_RESET_CYCLES) @(posedge clk);
+    repeat (core_reset_cycles) @(posedge clk);
     #(inside_cycle_ps() * 1ps);
     set_core_reset(1'b0);
     rise_edge = core_rise_edge;
@@ -1370,8 +1377,8 @@ module velvetleaf_ime_tb;
     wait_cycles(300);
   endtask
 
-  // rst_n asserted at a core cycle offset of an access
-  task automatic core_reset_in_access(int offset, bit commit);
+  // rst_n asserted at a core cycle offset of an access, with apb_rst_n at the same time if asked
+  task automatic core_reset_in_access(int offset, bit commit, bit with_apb_reset);
     logic [31:0] read_data;
     logic [31:0] value;
     bit slave_error;
@@ -1394,18 +1401,23 @@ module velvetleaf_ime_tb;
         repeat (offset) @(posedge clk);
         #(inside_cycle_ps() * 1ps);
         set_core_reset(1'b1);
-        repeat (CORE_RESET_CYCLES) @(posedge clk);
-        #(inside_cycle_ps() * 1ps);
-        set_core_reset(1'b0);
+        fork
+          if (with_apb_reset) apb_reset_now();
+          begin
+            repeat (core_reset_cycles) @(posedge clk);
+            #(inside_cycle_ps() * 1ps);
+            set_core_reset(1'b0);
+          end
+        join
       end
     join
     commit_pending = 1'b0;
-    if (abandoned) fail("bench: access abandoned without an APB reset");
-    if (!commit && !slave_error && read_data !== value)
+    if (abandoned && !with_apb_reset) fail("bench: access abandoned without an APB reset");
+    if (!commit && !slave_error && !abandoned && read_data !== value)
       fail($sformatf("read across a core reset at offset %0d: got %h, expected %h", offset, read_data, value));
     if (slave_error && read_data !== 32'h0)
       fail($sformatf("access across a core reset at offset %0d: pslverr with prdata %h", offset, read_data));
-    if (end_cycle - start_cycle > CORE_RESET_CYCLES + 80)
+    if (end_cycle - start_cycle > core_reset_cycles + 80)
       fail($sformatf("access across a core reset at offset %0d took %0d cycles", offset, end_cycle - start_cycle));
     wait_core_ready();
     read_after_core_reset(SLOT_OFFSET, 32'h0);
@@ -1478,7 +1490,7 @@ module velvetleaf_ime_tb;
     // crossing hit at every cycle
     measure_access(span);
     $display("an APB read takes %0d core cycles", span);
-    for (int offset = 0; offset <= span + 24; offset++) core_reset_in_access(offset, (offset + seed) % 2 == 1);
+    for (int offset = 0; offset <= span + 24; offset++) core_reset_in_access(offset, (offset + seed) % 2 == 1, 1'b0);
     access_in_core_reset();
     for (int offset = 0; offset <= span + 24; offset++) apb_reset_in_access_at(offset);
     quiet_requests();
@@ -1487,6 +1499,9 @@ module velvetleaf_ime_tb;
     wait_cycles(300);
     stop_traffic();
     wait_idle(4000);
+
+    // both resets with a commit waiting
+    for (int offset = 0; offset <= span + 24; offset++) core_reset_in_access(offset, 1'b1, 1'b1);
   endtask
 
   // apb_rst_n asserted at a core cycle offset of a write
@@ -1566,6 +1581,8 @@ module velvetleaf_ime_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    core_reset_cycles = core_reset_minimum(period_ns);
     random_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'hbf58_476d_1ce4_e5b9);
     $readmemh("tests/cases/slots.mem", slot_word);
     $readmemh("tests/cases/lines.mem", line_record);
@@ -1586,7 +1603,8 @@ module velvetleaf_ime_tb;
       slot_source[slot] = -1;
       commit_write_edge[slot] = -100;
     end
-    $display("test %s seed %0d clock period %0.3f ns", test_name, seed, period_ns);
+    $display("test %s seed %0d clock period %0.3f ns core reset %0d cycles", test_name, seed, period_ns,
+             core_reset_cycles);
     run_test();
     finish_run();
   end
