@@ -6,7 +6,8 @@ design work. Each row is a fault shown by a concrete case, with the change
 that the plan took and the testbench run or sign-off check that covers it.
 R10 and R11 came from a second pass over the corrected plan. R12 to R16 came
 from later work and from a review of the changed plan. R12 was found while
-the tag state was written and R13 at the trial placement.
+the tag state was written and R13 at the trial placement. G1 to G3 came from
+a review of the speed grade ``velvetleaf_ime_1200`` (``clk`` at 0.833 ns).
 
 .. list-table::
    :header-rows: 1
@@ -175,3 +176,49 @@ the tag state was written and R13 at the trial placement.
      - minor
      - The budget is restated per unit from the trial synthesis.
      - the synthesis cell report, sign-off's size check
+   * - G1
+     - The ``rst_n`` minimum of 48 cycles covers the APB crossing at 0.941 ns
+       (42.8 ns needed, 47 edges of 44.2 ns). At 0.833 ns 48 cycles give
+       39.2 ns against 42.5 ns, so a commit that waits for its acknowledge
+       when the core reset starts could be seen again after the reset and
+       write a key into the cleared slots.
+     - serious
+     - The specification gives the minimum by one rule, ceil(40 ns / T) + 5
+       cycles, which is 48 at 0.941 ns and 54 at 0.833 ns, and the
+       interface specification and integration notes state both. The
+       testbench applies the rule from the period that it runs at. In
+       simulation without delays the APB side drops its request about 31 ns
+       after ``rst_n`` falls, so the review's case (0.833 ns, 48 cycles) ran
+       clean with 11 edges to spare, and a stale commit first showed at 36
+       cycles (run r15). The hazard at 37 to 53 cycles comes from
+       metastability, which the rule covers and simulation does not show.
+     - resets runs at 0.833 ns (54 cycles, core reset alone and with
+       ``apb_rst_n``, a commit waiting at every core cycle of the handshake),
+       the read of the slot-valid flags after each such reset, the four-state
+       reset check at the grade's period
+   * - G2
+     - Sign-off holds port registers within 5% of the period of the mean
+       arrival, 41.6 ps at 0.833 ns, and its worst figure on the released
+       layout is 43.3 ps.
+     - filed as serious, but the case does not hold
+     - The 43.3 ps belongs to ``shift``, where every scan flop is a port
+       register and the bar is 5% of the 10 ns shift clock (500 ps). In
+       ``func`` the worst register of ``clk`` sits 32.7 ps from the mean at
+       SS (run r14), under 41.6 ps. The specification states the grade's bar,
+       and the clock script holds the port registers to the lesser of 40 ps
+       and 5% of the grade's period.
+     - sign-off's clocks check at each grade's period, the clock script on
+       the grade's layout (run r15)
+   * - G3
+     - The functional constraints bound the APB crossings with a literal
+       941 ps, and the four-state reset check ran ``clk`` at 941 ps. Copied
+       to the grade, the bound would exceed the core period and the check
+       would run at the wrong clock.
+     - minor
+     - The core period is one value per grade, in the grade's design
+       description. The functional constraints take the clock and the
+       crossing bound from it, and the four-state reset check takes the
+       period and the reset length from it. Synthesis fails on any
+       constraint that it cannot read.
+     - sign-off's sdc and constrained checks on both grades in CI, the
+       four-state reset check's line naming its period and reset length

@@ -354,7 +354,7 @@ Clock entry and latency
      - south edge, centre
      - M5
      - x 96.108
-     - 0.941 ns
+     - 0.941 ns, 0.833 ns in ``velvetleaf_ime_1200``
      - 10 ns
    * - ``apb_clk``
      - west edge, lowest APB pin
@@ -539,8 +539,10 @@ Resets
 
 ``rst_n`` and ``apb_rst_n`` are active low and may be asserted and released
 at any time. They are synchronized inside the block. Each must be held for its
-minimum length with both clocks running, 48 ``clk`` cycles for ``rst_n`` and
-4 ``apb_clk`` cycles for ``apb_rst_n``. Either may be asserted alone.
+minimum length with both clocks running. ``rst_n`` needs 48 ``clk`` cycles in
+``velvetleaf_ime`` and 54 in ``velvetleaf_ime_1200``, and ``apb_rst_n`` needs 4
+``apb_clk`` cycles in both. A reset generator that serves both grades can
+count 54 cycles. Either reset may be asserted alone.
 ``apb_rst_n`` is the reset of the APB bus, so the APB master is reset with
 it. Each instance can be reset alone, and software programs the keys of each
 instance separately.

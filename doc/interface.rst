@@ -85,7 +85,7 @@ South edge (controller)
    * - ``clk``
      - in
      - 1
-     - core clock, 0.941 ns
+     - core clock, 0.941 ns (``velvetleaf_ime``) or 0.833 ns (``velvetleaf_ime_1200``)
    * - ``rst_n``
      - in
      - 1
@@ -496,9 +496,11 @@ still be sampled by the receiver at that edge.
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
-``rst_n`` must be held for at least 48 ``clk`` cycles and ``apb_rst_n`` for at
-least 4 ``apb_clk`` cycles, with both clocks running. The Velvetleaf-IME
-specification, section Clocks, resets and test, derives both lengths. The
+``rst_n`` must be held for at least 48 ``clk`` cycles in ``velvetleaf_ime``
+(``clk`` at 0.941 ns) and 54 ``clk`` cycles in ``velvetleaf_ime_1200`` (0.833 ns).
+``apb_rst_n`` must be held for at least 4 ``apb_clk`` cycles in both speed
+grades. Both clocks must run throughout. The Velvetleaf-IME specification,
+section Clocks, resets and test, derives these lengths. The
 resets may be asserted and released in any order and at any time relative to
 each other.
 

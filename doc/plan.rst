@@ -8,7 +8,8 @@ under the slot's tweak key and stores the mask and the data key for the
 request's tag. When the two 256-bit beats of the line return, four cipher lanes
 decrypt one beat per cycle and deliver the plaintext to the fabric. The block
 is hardened flat as one ASAP7 macro, ``velvetleaf_ime``, at 1.0625 GHz, and the
-SoC places four instances side by side. Its ports, protocols and registers
+SoC places four instances side by side. A second speed grade of the same macro,
+``velvetleaf_ime_1200``, runs at 1.2 GHz (section Speed grade 1200). Its ports, protocols and registers
 are specified in the Velvetleaf-IME interface specification.
 
 Function
@@ -504,10 +505,13 @@ Minimum reset lengths
    :header-rows: 1
 
    * - reset
-     - minimum length
+     - ``velvetleaf_ime`` (``clk`` 0.941 ns)
+     - ``velvetleaf_ime_1200`` (``clk`` 0.833 ns)
    * - ``rst_n``
      - 48 ``clk`` cycles (45.2 ns)
+     - 54 ``clk`` cycles (45.0 ns)
    * - ``apb_rst_n``
+     - 4 ``apb_clk`` cycles (40 ns)
      - 4 ``apb_clk`` cycles (40 ns)
 
 A reset held for L cycles keeps its domain in reset for at least L - 1 edges,
@@ -521,10 +525,14 @@ request fall before it leaves reset. Otherwise the core could act on a stale
 request after the reset. The APB side sees the core's reset at most three
 ``apb_clk`` edges after it starts (30 ns) and drops its request at the next
 edge (40 ns). The core's request synchronizer follows within three ``clk``
-edges (2.8 ns), which gives 42.8 ns against the 47 cycles (44.2 ns) that a
-48-cycle reset guarantees. The controller also discards its outstanding reads
-for the engine while ``rst_n`` is asserted, and a controller that needs
-longer for that gets a longer reset from the SoC.
+edges. The minimum length L at a ``clk`` period T is the least length whose
+L - 1 edges cover 40 ns and three edges, with one edge more as margin, which
+is L = ceil(40 ns / T) + 5. At 0.941 ns the need is 42.8 ns against the 47
+edges (44.2 ns) that a 48-cycle reset guarantees. At 0.833 ns the need is
+42.5 ns, which 48 cycles (47 edges, 39.2 ns) do not cover, and 54 cycles give
+53 edges (44.1 ns). The controller also discards its outstanding reads for
+the engine while ``rst_n`` is asserted, and a controller that needs longer
+for that gets a longer reset from the SoC.
 
 The APB reset drops the APB side's request at its first edge in reset. The
 core sees the request fall within three ``clk`` edges and drops its
@@ -532,7 +540,8 @@ acknowledge at the next one, in under 4 ns. A 4-cycle reset gives at least
 three edges in reset, in which the two-flop synchronizers of the acknowledge
 and of the core-reset view refill from their sources. The first access after
 the reset therefore sees the true state of the core and no stale
-acknowledge.
+acknowledge. A faster ``clk`` only shortens the core's part of this sequence
+(under 3.4 ns at 0.833 ns), so 4 cycles hold for both speed grades.
 
 Scan
 ~~~~
@@ -1109,6 +1118,112 @@ Margins
 
 The throughput margin is so small that the workload run must present a beat in
 every cycle of its measuring window.
+
+Speed grade 1200
+----------------
+
+A pair of x16 LPDDR5X channels at 9600 MT/s delivers 38.4 GB/s. At one
+256-bit beat per cycle that needs ``clk`` at 1.2 GHz, so the second speed
+grade, ``velvetleaf_ime_1200``, runs ``clk`` at 0.833 ns. It is a drop-in part
+for ``velvetleaf_ime``: the same RTL with ``LANES`` at 4, the same outline,
+macro placement and orientation, and the same pin positions. It has its own
+design description, sign-off configuration and locked limits, and one flow
+and one set of constraints serve both grades. The core period is the only
+value that the constraints take from the grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``velvetleaf_ime``
+     - ``velvetleaf_ime_1200``
+   * - ``clk`` period in ``func``
+     - 0.941 ns (1.0625 GHz)
+     - 0.833 ns (1.2 GHz)
+   * - throughput goal
+     - 34.0 GB/s
+     - 38.4 GB/s
+   * - macro power for IR drop, each ``fakeregfile_128x64`` and the key table
+     - 2 and 3 mW
+     - 2.26 and 3.39 mW
+   * - ``rst_n`` minimum length
+     - 48 cycles
+     - 54 cycles
+   * - port registers from the mean arrival, sign-off's bar (5% of the period)
+     - 47.0 ps
+     - 41.6 ps
+
+Everything else holds for both grades. The port delays stay in ns, because the
+channel and the neighbours do not get faster. ``apb_clk`` and the shift clock
+stay at 10 ns. Insertion delay (350 ps) and skew (80 ps) at every corner, the
+SLVT share (28%), IR drop (2.5%), the latency limits (13 and 3 cycles) and
+the 5 ps agreement of the views are unchanged.
+
+The stage budget at 0.833 ns is derived as for 0.941 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item at SS, 0.63 V, 100 C
+     - ps
+   * - period
+     - 833
+   * - setup uncertainty
+     - -28
+   * - flop clock-to-output
+     - -70
+   * - flop setup
+     - -25
+   * - 5% late derate on about 690 ps of logic and wire
+     - -35
+   * - local skew between launch and capture in one band (planned)
+     - -20
+   * - left for logic and wire
+     - about 655
+
+The plan's estimate of three rounds (about 700 ps) does not fit this budget,
+but the routed layout of ``velvetleaf_ime`` has a worst setup slack of
++125.2 ps at SS (run r14). The same paths would keep about +17 ps at
+0.833 ns, so the grade is to close by physical work on the same stage cuts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - external delay
+     - internal budget at SS, 0.833 ns
+   * - north inputs (``fab_req_*``)
+     - 425 ps
+     - about 290 ps
+   * - north outputs (``fab_req_ready``, ``fab_rsp_*``)
+     - 425 ps
+     - about 250 ps
+   * - south inputs (``mc_*``)
+     - 330 ps
+     - about 380 ps
+   * - south outputs (``mc_*``)
+     - 330 ps
+     - about 340 ps
+   * - APB (``apb_*``), 10 ns clock
+     - 5 ns
+     - about 4.6 ns
+
+Each internal budget is 108 ps shorter than at 0.941 ns. The hold side does not
+change: a port path must still be at least 48 ps long at FF.
+
+Sign-off holds the port registers within 5% of the period of the mean
+arrival, 41.6 ps at 0.833 ns. The plan's 40 ps target leaves 1.6 ps. On the
+routed layout of ``velvetleaf_ime`` the worst port register of ``clk`` in
+``func`` sits 32.7 ps from the mean at SS (run r14). Sign-off's larger figure
+of 43.3 ps belongs to ``shift``, where every scan flop is a port register and
+the bar is 5% of the 10 ns shift clock.
+
+At 0.833 ns one beat per cycle gives 38.415 GB/s, 0.04% over the goal, which
+allows one idle cycle in about 2,500 beats of the measuring window. The
+macros count 2.26 mW for each ``fakeregfile_128x64`` and 3.39 mW for the key
+table, 16.95 mW in all, against the same 17.5 mV of IR drop at the typical
+corner.
 
 Verification
 ------------
