@@ -609,6 +609,12 @@ at commit 09ba7da.
 The inset keeps both rectangles at 2:1 and leaves room for the pins outside
 the core's straps.
 
+The floorplan holds these sizes, and the widths of the lane columns and
+key-pipe strips set from the same netlist, for every speed grade. The
+1.2 GHz grade synthesizes to more area (9,419.4 um2 of cells and macros after
+the scan swap), so it starts at 53.35% in the same core with the same macro
+and pin positions.
+
 Regions
 ~~~~~~~
 

@@ -30,9 +30,8 @@ foreach lib [$db getLibs] {
 }
 set row_height [microns [$site getHeight]]
 set site_width [microns [$site getWidth]]
-set rows [expr {round(sqrt($cell_area / $utilization / $aspect_ratio) / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-set core_width [expr {round($aspect_ratio * $core_height / $site_width) * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
+set core_width [expr {$core_sites * $site_width}]
 set core_x0 $core_margin_x
 set core_y0 $core_margin_y
 set core_x1 [expr {$core_x0 + $core_width}]
@@ -55,7 +54,9 @@ foreach inst [$block getInsts] {
     lset lane_area $lane [expr {[lindex $lane_area $lane] + [scan_area $inst]}]
   }
 }
-set lane_widths [lmap area $lane_area { snap [expr {$area / $utilization / $core_height}] $site_width }]
+set lane_widths [lmap sites $lane_sites { expr {0.0 + $sites * $site_width} }]
+puts [format "floorplan: lane utilization %s%%" [join [lmap area $lane_area width $lane_widths {
+  format %.2f [expr {100.0 * $area / ($width * $core_height)}] }]]]
 set lane_x0 [list $core_x0 [expr {$core_x0 + [lindex $lane_widths 0]}] \
   [expr {$core_x1 - [lindex $lane_widths 2] - [lindex $lane_widths 3]}] [expr {$core_x1 - [lindex $lane_widths 3]}]]
 set spine_x0 [expr {[lindex $lane_x0 1] + [lindex $lane_widths 1]}]
@@ -170,14 +171,14 @@ set tag_y1 [expr {$tag_y + [microns [$tag_cell getHeight]] + $macro_keepout}]
 hold_to_region mask_pipeline [list $tag_x0 $tag_y1 [expr {$key_x - $macro_keepout}] $core_y1] $pipe_members
 
 # A lane pair's key-pipe strip lies against the inner edge of its lanes, as wide as its own
-# registers and gates need at the core's utilization, because a region is closed to every other
+# registers and gates needed at the core's utilization, because a region is closed to every other
 # cell and the rest of the side strip stays with the spine's logic.
-set strip_widths {}
+set strip_widths [lmap sites $strip_sites { expr {0.0 + $sites * $site_width} }]
 for {set pair 0} {$pair < $lane_count / 2} {incr pair} {
   if {![dict exists $key_pair_members $pair]} { error "floorplan: no key-pipe band registers of lane pair $pair" }
   set area 0.0
   foreach inst [dict get $key_pair_members $pair] { set area [expr {$area + [scan_area $inst]}] }
-  lappend strip_widths [snap [expr {$area / $utilization / $core_height}] $site_width]
+  puts [format "floorplan: key-pipe strip %d utilization %.2f%%" $pair [expr {100.0 * $area / ([lindex $strip_widths $pair] * $core_height)}]]
 }
 set strip_x0 [list $spine_x0 [expr {$spine_x1 - [lindex $strip_widths 1]}]]
 if {[lindex $strip_x0 0] + [lindex $strip_widths 0] > $tag_x0 - $macro_keepout || [lindex $strip_x0 1] < $tag_x1 + $macro_keepout} {

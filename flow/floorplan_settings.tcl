@@ -1,12 +1,17 @@
-# core size, from the scan-inserted area of cells and macros
+# The core, the lane columns and the key-pipe strips keep the sizes that the scan-inserted netlist
+# of the frozen RTL set at 53% utilization, each column as wide as its own cells needed. Every
+# speed grade is then the same drop-in part, whatever area its own synthesis takes.
 set utilization 0.53
 set aspect_ratio 2.0
+set core_rows 348
+set core_sites 3480
 set core_margin_y 1.08
 set core_margin_x [expr {$aspect_ratio * $core_margin_y}]
 
-# lane columns, each as wide as its own cells need at the same utilization
+# lane columns
 set lane_count 4
 set lane_pattern {^g_lane\\?\[([0-9]+)\\?\]\.}
+set lane_sites {326 325 326 326}
 
 # tag-state row of facing pairs along the south of the spine, bank 0 west of its channel
 set tag_master fakeregfile_128x64
@@ -27,6 +32,7 @@ set pipe_pattern {^u_(mask_pipe|cfg)\.}
 
 # key-pipe band registers of each lane pair, west pair 0 and east pair 1
 set key_pair_pattern {^u_key_pipe\.g_pair\\?\[([01])\\?\]\.}
+set strip_sites {71 71}
 
 # cell keep-out around every macro
 set macro_keepout 2.0
