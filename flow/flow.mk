@@ -157,8 +157,8 @@ pd_signoff: $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds
 # the worst setup path of each part of the design at SS, on sign-off's extraction of the final layout
 PATHS_SPEF ?= $(BUILD)/signoff/$(CONFIG)/parasitics/SS.spef
 .PHONY: path_groups
-path_groups: $(PNR_DIR)/6_final.odb
+path_groups: $(PNR_DIR)/6_final.def
 	@test -f $(PATHS_SPEF) || { echo "path groups: FAIL no extraction $(PATHS_SPEF)"; exit 1; }
-	$(FLOW_ENV) SDC=constraints/$(TOP)_func.sdc PATHS_SPEF=$(PATHS_SPEF) $(PNR_RUN) flow/path_groups.tcl \
+	$(FLOW_ENV) SDC=constraints/$(TOP)_func.sdc PATHS_SPEF=$(PATHS_SPEF) $(OPENROAD) -no_splash -exit flow/path_groups.tcl \
 	  > $(PNR_REPORTS)/path_groups.log 2>&1 || { tail -20 $(PNR_REPORTS)/path_groups.log; exit 1; }
-	cat $(PNR_REPORTS)/path_groups_ss.rpt
+	cat $(PNR_REPORTS)/path_groups_SS.rpt

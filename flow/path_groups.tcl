@@ -1,11 +1,26 @@
-source flow/corners.tcl
+source flow/libraries.tcl
 set reports $::env(REPORTS_DIR)
-set spef $::env(PATHS_SPEF)
-set corner [expr {[info exists ::env(PATHS_CORNER)] ? $::env(PATHS_CORNER) : "ss"}]
+set corner [expr {[info exists ::env(PATHS_CORNER)] ? $::env(PATHS_CORNER) : "SS"}]
 set path_count 40000
 
-read_corner_stage $::env(RESULTS_DIR)/6_final.odb [list $corner]
-read_spef $spef
+# the final layout as sign-off reads it: its DEF, the corner's Liberty and sign-off's extraction
+read_lef $tech_lef
+foreach lef $cell_lefs { read_lef $lef }
+foreach macro $macro_masters { read_lef $platform/lef/$macro.lef }
+foreach lib $slow_libs {
+  set corner_lib [string map [list _SS_nldm_ _${corner}_nldm_] $lib]
+  if {![file exists $corner_lib]} { error "no $corner view $corner_lib" }
+  read_liberty $corner_lib
+}
+foreach macro $macro_masters { read_liberty $lib_dir/$macro.lib }
+read_def $::env(RESULTS_DIR)/6_final.def
+
+# The port budgets take the mean clock arrival when the constraints are read, so the wires are
+# annotated first, and again afterwards for the loads that the constraints set.
+read_spef $::env(PATHS_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+read_spef $::env(PATHS_SPEF)
 
 # where a path runs, from its start and end; the first match wins
 set macro_pattern {u_tag_state.g_bank*.u_macro u_key_table.u_sram.u_macro}
@@ -68,44 +83,44 @@ proc path_parts {path_end} {
   list $cells $wires $stages [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
 }
 
-set out [open $reports/path_groups_$corner.rpt w]
-set ends [find_timing_paths -path_delay max -group_path_count $path_count -endpoint_path_count 1 -sort_by_slack]
+# Each group keeps its count, failing count, total negative slack and its worst path's figures.
+# Path ends do not outlive the next search, so a worst path is measured when it is found.
 set groups [dict create]
-foreach path_end $ends {
-  set start [get_full_name [get_property $path_end startpoint]]
-  set end [get_full_name [get_property $path_end endpoint]]
+proc add_path {group path_end} {
+  global groups
   set slack [get_property $path_end slack]
-  set group [path_group $start $end]
-  dict lappend groups $group [list $slack $start $end $path_end]
+  if {![dict exists $groups $group]} { dict set groups $group [list 0 0 0.0 "" {}] }
+  lassign [dict get $groups $group] count failing total worst figures
+  incr count
+  if {$slack < 0} {
+    incr failing
+    set total [expr {$total + $slack}]
+  }
+  if {$worst eq "" || $slack < $worst} {
+    set worst $slack
+    set figures [list [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]] \
+      {*}[path_parts $path_end]]
+  }
+  dict set groups $group [list $count $failing $total $worst $figures]
+}
+
+foreach path_end [find_timing_paths -path_delay max -group_path_count $path_count -endpoint_path_count 1] {
+  add_path [path_group [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]] $path_end
 }
 
 # A read path is seldom the worst at its register, so the reads are gathered from the macros.
+dict unset groups "SRAM reads"
 set macros [get_cells -filter "ref_name == fakeregfile_128x64 || ref_name == fakeram7_64x256" *]
-dict set groups "SRAM reads" {}
 foreach path_end [find_timing_paths -path_delay max -from $macros -group_path_count $path_count -endpoint_path_count 1] {
-  set start [get_full_name [get_property $path_end startpoint]]
-  set end [get_full_name [get_property $path_end endpoint]]
-  dict lappend groups "SRAM reads" [list [get_property $path_end slack] $start $end $path_end]
+  add_path "SRAM reads" $path_end
 }
 
-foreach group [dict keys $groups] {
-  dict set groups $group [lsort -real -index 0 [dict get $groups $group]]
-}
-
+set out [open $reports/path_groups_$corner.rpt w]
 puts $out [format "%-24s %9s %9s %9s %9s  %s" group endpoints failing worst_ps tns_ps "worst path: start -> end, cell/wire ps, stages, um apart"]
-dict for {group paths} $groups {
-  set failing 0
-  set total 0.0
-  foreach path $paths {
-    lassign $path slack
-    if {$slack < 0} {
-      incr failing
-      set total [expr {$total + $slack}]
-    }
-  }
-  lassign [lindex $paths 0] worst start end path_end
-  lassign [path_parts $path_end] cells wires stages distance
-  puts $out [format "%-24s %9d %9d %9.1f %9.1f  %s -> %s, %.0f/%.0f, %d, %.1f" $group [llength $paths] $failing $worst $total \
+foreach group [lsort -command {apply {{a b} { expr {[lindex [dict get $::groups $a] 3] < [lindex [dict get $::groups $b] 3] ? -1 : 1} }}} [dict keys $groups]] {
+  lassign [dict get $groups $group] count failing total worst figures
+  lassign $figures start end cells wires stages distance
+  puts $out [format "%-24s %9d %9d %9.1f %9.1f  %s -> %s, %.0f/%.0f, %d, %.1f" $group $count $failing $worst $total \
     $start $end $cells $wires $stages $distance]
 }
 puts $out "\nendpoints: the worst $path_count of each clock group by setup slack at $corner, one path each, SRAM reads from the macros; times in ps"
@@ -113,14 +128,15 @@ close $out
 
 # the worst path of each group in full
 set detail [open $reports/path_groups_${corner}_paths.rpt w]
-close $detail
-dict for {group paths} $groups {
-  lassign [lindex $paths 0] worst start end
+dict for {group entry} $groups {
+  lassign [lindex $entry 4] start end
   set pin [get_pins -quiet $end]
   if {$pin eq ""} { set pin [get_ports $end] }
-  with_output_to_variable text { report_checks -path_delay max -to $pin -fields {slew cap fanout} -digits 1 }
-  set detail [open $reports/path_groups_${corner}_paths.rpt a]
+  set from [get_pins -quiet $start]
+  if {$from eq ""} { set from [get_ports -quiet $start] }
+  if {$from eq ""} { set from [get_cells $start] }
+  with_output_to_variable text { report_checks -path_delay max -from $from -to $pin -fields {slew cap fanout} -digits 1 }
   puts $detail "## $group\n$text"
-  close $detail
 }
+close $detail
 puts "path groups: [join [dict keys $groups] {, }]"
