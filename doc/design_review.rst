@@ -190,7 +190,7 @@ a review of the speed grade ``velvetleaf_ime_1200`` (``clk`` at 0.833 ns).
        simulation without delays the APB side drops its request about 31 ns
        after ``rst_n`` falls, so the review's case (0.833 ns, 48 cycles) ran
        clean with 11 edges to spare, and a stale commit first showed at 36
-       cycles (run r15). The hazard at 37 to 53 cycles comes from
+       cycles (run r17). The hazard at 37 to 53 cycles comes from
        metastability, which the rule covers and simulation does not show.
      - resets runs at 0.833 ns (54 cycles, core reset alone and with
        ``apb_rst_n``, a commit waiting at every core cycle of the handshake),
@@ -208,7 +208,7 @@ a review of the speed grade ``velvetleaf_ime_1200`` (``clk`` at 0.833 ns).
        and the clock script holds the port registers to the lesser of 40 ps
        and 5% of the grade's period.
      - sign-off's clocks check at each grade's period, the clock script on
-       the grade's layout (run r15)
+       the grade's layout (runs r15 and r16)
    * - G3
      - The functional constraints bound the APB crossings with a literal
        941 ps, and the four-state reset check ran ``clk`` at 941 ps. Copied

@@ -127,16 +127,17 @@ puts $out "\nendpoints: the worst $path_count of each clock group by setup slack
 close $out
 
 # the worst path of each group in full
-set detail [open $reports/path_groups_${corner}_paths.rpt w]
+set detail $reports/path_groups_${corner}_paths.rpt
+close [open $detail w]
 dict for {group entry} $groups {
   lassign [lindex $entry 4] start end
   set pin [get_pins -quiet $end]
   if {$pin eq ""} { set pin [get_ports $end] }
-  set from [get_pins -quiet $start]
-  if {$from eq ""} { set from [get_ports -quiet $start] }
-  if {$from eq ""} { set from [get_cells $start] }
-  with_output_to_variable text { report_checks -path_delay max -from $from -to $pin -fields {slew cap fanout} -digits 1 }
-  puts $detail "## $group\n$text"
+  set from [get_ports -quiet $start]
+  if {$from eq ""} { set from [[get_pins $start] instance] }
+  set channel [open $detail a]
+  puts $channel "## $group"
+  close $channel
+  report_checks -path_delay max -from $from -to $pin -fields {slew cap fanout} -digits 1 >> $detail
 }
-close $detail
 puts "path groups: [join [dict keys $groups] {, }]"

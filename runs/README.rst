@@ -3,7 +3,8 @@ Layout runs
 
 Each row is one run of the flow on the full design. Setup figures are at SS with 5% OCV
 and 28 ps of uncertainty, hold figures at FF. Figures before routing are the flow's own
-estimates; r06, r07, r10, r12 and r14 are sign-off's extraction and timing. Each run that decided something has a
+estimates; r06, r07, r10, r12, r14, r15 and r16 are sign-off's extraction and timing. Runs r15
+and r16 are of the 1.2 GHz grade ``velvetleaf_ime_1200``, timed at 0.833 ns. Each run that decided something has a
 record beside this table.
 
 .. list-table::
@@ -159,3 +160,33 @@ record beside this table.
      - 0
      - 7,693
      - r14_release_1_1.rst
+   * - r15
+     - 09ba7da
+     - 1.2 GHz grade, clean checkout, GDS, views, whole sign-off, outline from its own netlist
+     - +93.6
+     - 0
+     - +10.2
+     - 0
+     - 55
+     - 7,761
+     - r15_grade_1200_first_layout.rst
+   * - r16
+     - 09ba7da
+     - 1.2 GHz grade, clean checkout, GDS, views, whole sign-off, released outline
+     - +77.9
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 7,707
+     - r16_grade_1200_held_outline.rst
+   * - r17
+     - 09ba7da
+     - bench at 0.941 and 0.833 ns, the review's reset case at 48 cycles
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r17_reset_minimum_per_grade.rst

@@ -17,3 +17,21 @@ velvetleaf_ime,setup_slack_ns,0.125157
 velvetleaf_ime,synth_cells,37417
 velvetleaf_ime,timed_endpoints,37645
 velvetleaf_ime,wire_length_um,319711
+velvetleaf_ime_1200,bench_request_latency_cycles,2
+velvetleaf_ime_1200,bench_return_latency_cycles,10
+velvetleaf_ime_1200,bench_throughput_gbps,38.415
+velvetleaf_ime_1200,bench_workload_window_end_ns,8729.8
+velvetleaf_ime_1200,bench_workload_window_start_ns,5397.8
+velvetleaf_ime_1200,cell_area_um2,7707.35
+velvetleaf_ime_1200,core_area_um2,17657
+velvetleaf_ime_1200,die_area_um2,18478.1
+velvetleaf_ime_1200,excepted_endpoints,14558
+velvetleaf_ime_1200,exceptions,9
+velvetleaf_ime_1200,hold_slack_ns,0.011147
+velvetleaf_ime_1200,max_delays_ns,10.833
+velvetleaf_ime_1200,period_ns,0.833
+velvetleaf_ime_1200,power_mw,105.335
+velvetleaf_ime_1200,setup_slack_ns,0.077944
+velvetleaf_ime_1200,synth_cells,37767
+velvetleaf_ime_1200,timed_endpoints,37645
+velvetleaf_ime_1200,wire_length_um,327677
