@@ -453,7 +453,7 @@ Clocks
      - period in ``func``
      - period in ``shift``
    * - ``clk``
-     - 0.941 ns (1.0625 GHz)
+     - 0.941 ns (1.0625 GHz), 0.833 ns (1.2 GHz) in ``velvetleaf_ime_1200``
      - 10 ns
    * - ``apb_clk``
      - 10 ns (100 MHz), asynchronous to ``clk``
@@ -472,8 +472,8 @@ read data held stable while the request or acknowledge is high. The request,
 the acknowledge and the core-reset view each pass a two-flop synchronizer
 (``ime_sync``). The held buses are not synchronized and are bounded instead.
 Each path between the domains must arrive within one ``clk`` period
-(0.941 ns), which is less than the shortest synchronizer delay, and has no
-hold check. The constraints give this bound by ``set_max_delay`` with clock
+(0.941 ns, or 0.833 ns in the 1.2 GHz grade), which is less than the shortest
+synchronizer delay, and has no hold check. The constraints give this bound by ``set_max_delay`` with clock
 latency ignored.
 
 Resets
