@@ -3,7 +3,7 @@ Layout runs
 
 Each row is one run of the flow on the full design. Setup figures are at SS with 5% OCV
 and 28 ps of uncertainty, hold figures at FF. Figures before routing are the flow's own
-estimates; r06, r07, r10, r12, r14, r15 and r16 are sign-off's extraction and timing. Runs r15
+estimates; r06, r07, r10, r12, r14, r15, r16 and r18 are sign-off's extraction and timing. Runs r15
 and r16 are of the 1.2 GHz grade ``velvetleaf_ime_1200``, timed at 0.833 ns. Each run that decided something has a
 record beside this table.
 
@@ -190,3 +190,13 @@ record beside this table.
      - n/a
      - n/a
      - r17_reset_minimum_per_grade.rst
+   * - r18
+     - 09ba7da
+     - clean checkout of the released grade after the 1.2 GHz grade's changes, whole sign-off
+     - +125.2
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 7,693
+     - r18_released_grade_after_1200.rst
