@@ -75,10 +75,15 @@ signoff/$(CONFIG).power.toml: $(PNR_DIR)/6_final.def checks/power_sources.py
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, --release applies the release bars
 SIGNOFF_ARGS ?=
-signoff: gds views final_picture signoff/$(CONFIG).power.toml
+signoff: gds views final_picture signoff/$(CONFIG).power.toml $(if $(GRADE),released_views)
 	signoff run signoff/$(CONFIG).toml -j 4 --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) --no-print-directory own-checks check_floorplan || status=1; \
 	exit $$status
+
+# a grade's drop-in check reads the released grade's abstract
+.PHONY: released_views
+released_views:
+	$(MAKE) --no-print-directory GRADE= views
 
 # the small layout picture of the README, from the final layout's picture
 doc/layout.png: $(PNR_REPORTS)/final.png

@@ -3,6 +3,11 @@ CHECKS_DIR := $(BUILD)/checks
 OWN_CHECKS := check_clock_tree check_slvt_share check_scan_flush check_reset_xcheck check_views_match check_abstract_match \
   check_top_trial
 
+# a speed grade must fit the released part's slot, so its abstract's pins are held to that part's
+ifneq ($(GRADE),)
+OWN_CHECKS += check_dropin_match
+endif
+
 # Each check judges the final layout or netlist, or the latest stage until the flow has made
 # one, and prints which it read. A layout or netlist can be named instead.
 CLOCK_DEF ?=
@@ -46,6 +51,17 @@ check_abstract_match:
 	  --gds $(PNR_DIR)/6_final.gds --kit-lefs "$(KIT_LEFS)" --stream-map $(KIT_DIR)/KLayout/asap7.lyt \
 	  > $(CHECKS_DIR)/abstract_match/run.log 2>&1; status=$$?; \
 	cat $(CHECKS_DIR)/abstract_match/run.log; exit $$status
+
+# The grade's LEF against the released grade's: size and every pin's direction, use, layer and
+# shapes, exactly. The released grade's views come from its own build folder.
+DROPIN_LEF ?= $(VIEWS_DIR)/$(TOP).lef
+DROPIN_REFERENCE ?= build/pnr/views/$(TOP).lef
+.PHONY: check_dropin_match
+check_dropin_match:
+	@mkdir -p $(CHECKS_DIR)/dropin_match
+	@python3 checks/dropin_match.py --lef $(DROPIN_LEF) --reference $(DROPIN_REFERENCE) \
+	  > $(CHECKS_DIR)/dropin_match/run.log 2>&1; status=$$?; \
+	cat $(CHECKS_DIR)/dropin_match/run.log; exit $$status
 
 # SLVT share of the instances
 check_slvt_share:

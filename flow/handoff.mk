@@ -1,7 +1,8 @@
 # hand-off to chip integration: the final layout, its abstract and timing views, sign-off's reports
-# of that layout, and a manifest; build/handoff/$(TOP)/ is what integration receives
+# of that layout, and a manifest; $(BUILD)/handoff/$(CONFIG)/ is what integration receives. Files
+# are named by the grade, and the cell in each of them is $(TOP) in every grade.
 HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_PACKAGE := $(HANDOFF_DIR)/$(TOP)
+HANDOFF_PACKAGE := $(HANDOFF_DIR)/$(CONFIG)
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_LIST := $(HANDOFF_WORK)/contents.tsv
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff/$(CONFIG)
@@ -53,20 +54,20 @@ handoff: $(PNR_DIR)/6_final.gds views $(HANDOFF_SDCS) $(HANDOFF_TIMING) $(HANDOF
 	@rm -f $(HANDOFF_LIST)
 
 # layout, abstract, views and netlist
-	@$(call handoff_put,$(PNR_DIR)/6_final.gds,gds/$(TOP).gds,routed layout; the SRAM macros are empty cells to be merged from the kit)
-	@$(call handoff_put,$(VIEWS_DIR)/$(TOP).lef,lef/$(TOP).lef,LEF abstract)
-	@$(foreach corner,$(VIEW_CORNERS),$(call handoff_put,$(VIEWS_DIR)/$(TOP)_$(corner).lib,lib/$(TOP)_$(corner).lib,Liberty view at $(corner)) && ) true
-	@$(call handoff_put,$(VIEWS_DIR)/$(TOP).v,netlist/$(TOP).v,final netlist with scan stitched)
+	@$(call handoff_put,$(PNR_DIR)/6_final.gds,gds/$(CONFIG).gds,routed layout; the SRAM macros are empty cells to be merged from the kit)
+	@$(call handoff_put,$(VIEWS_DIR)/$(TOP).lef,lef/$(CONFIG).lef,LEF abstract)
+	@$(foreach corner,$(VIEW_CORNERS),$(call handoff_put,$(VIEWS_DIR)/$(TOP)_$(corner).lib,lib/$(CONFIG)_$(corner).lib,Liberty view at $(corner)) && ) true
+	@$(call handoff_put,$(VIEWS_DIR)/$(TOP).v,netlist/$(CONFIG).v,final netlist with scan stitched)
 
 # one SPEF serves every corner whose extraction is the same file
 	@if cmp -s $(word 1,$(HANDOFF_SPEFS)) $(word 2,$(HANDOFF_SPEFS)) && cmp -s $(word 1,$(HANDOFF_SPEFS)) $(word 3,$(HANDOFF_SPEFS)); then \
-	  $(call handoff_put,$(word 1,$(HANDOFF_SPEFS)),spef/$(TOP).spef,sign-off extraction for SS$(handoff_comma) TT and FF (one file$(handoff_comma) the three extractions are equal)); \
+	  $(call handoff_put,$(word 1,$(HANDOFF_SPEFS)),spef/$(CONFIG).spef,sign-off extraction for SS$(handoff_comma) TT and FF (one file$(handoff_comma) the three extractions are equal)); \
 	else \
-	  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_put,$(HANDOFF_SIGNOFF)/parasitics/$(corner).spef,spef/$(TOP)_$(corner).spef,sign-off extraction for $(corner)) && ) true; \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_put,$(HANDOFF_SIGNOFF)/parasitics/$(corner).spef,spef/$(CONFIG)_$(corner).spef,sign-off extraction for $(corner)) && ) true; \
 	fi
 
 # constraints by mode
-	@$(foreach mode,$(HANDOFF_MODES),$(call handoff_put,$(HANDOFF_WORK)/$(TOP)_$(mode).sdc,sdc/$(TOP)_$(mode).sdc,constraints of mode $(mode) resolved on the final layout) && ) true
+	@$(foreach mode,$(HANDOFF_MODES),$(call handoff_put,$(HANDOFF_WORK)/$(TOP)_$(mode).sdc,sdc/$(CONFIG)_$(mode).sdc,constraints of mode $(mode) resolved on the final layout) && ) true
 
 # sign-off's timing and IR-drop reports
 	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(foreach check,setup hold,\
@@ -82,17 +83,21 @@ handoff: $(PNR_DIR)/6_final.gds views $(HANDOFF_SDCS) $(HANDOFF_TIMING) $(HANDOF
 	  $(call handoff_put,$(HANDOFF_SIGNOFF)/ir/$(net).voltage.csv,reports/ir/$(net).voltage.csv,voltage at the $(net) pin of each cell) && ) true
 
 # the packaged abstract against the layout it stands for
-	@$(MAKE) --no-print-directory check_abstract_match ABSTRACT_LEF=$(HANDOFF_PACKAGE)/lef/$(TOP).lef
+	@$(MAKE) --no-print-directory check_abstract_match ABSTRACT_LEF=$(HANDOFF_PACKAGE)/lef/$(CONFIG).lef
 	@$(call handoff_put,$(CHECKS_DIR)/abstract_match/run.log,reports/abstract_match.log,the LEF abstract checked against the final DEF and GDS)
-	@$(MAKE) --no-print-directory check_top_trial TRIAL_LEF=$(HANDOFF_PACKAGE)/lef/$(TOP).lef
+	@$(MAKE) --no-print-directory check_top_trial TRIAL_LEF=$(HANDOFF_PACKAGE)/lef/$(CONFIG).lef
 	@grep '^top trial:' $(CHECKS_DIR)/top_trial/run.log > $(HANDOFF_WORK)/top_trial.txt
 	@$(call handoff_put,$(HANDOFF_WORK)/top_trial.txt,reports/top_trial.txt,routing trial of four instances from the packaged LEF at the documented pitch)
+ifneq ($(GRADE),)
+	@$(MAKE) --no-print-directory check_dropin_match DROPIN_LEF=$(HANDOFF_PACKAGE)/lef/$(CONFIG).lef
+	@$(call handoff_put,$(CHECKS_DIR)/dropin_match/run.log,reports/dropin_match.log,the packaged LEF's size and pins against those of the released $(TOP))
+endif
 
 # manifest: every file with its digest, the commit and the state of the work tree
 	@tab=$$(printf '\t'); commit=$$(git rev-parse HEAD) || exit 1; changed=$$(git status --porcelain | wc -l); \
 	verdict=$$(python3 -c "import json; report = json.load(open('$(HANDOFF_SIGNOFF)/report.json')); print(report['verdict'], 'release' if report['release'] else 'not release')"); \
 	views_spef=$$(diff -I '^\*DATE' $(VIEWS_DIR)/$(TOP).spef $(word 1,$(HANDOFF_SPEFS)) > /dev/null && echo "is equal to" || echo "differs from"); \
-	{ echo "# $(TOP) hand-off, built $$(date -u +%Y-%m-%dT%H:%M:%SZ)"; \
+	{ echo "# $(CONFIG) hand-off, built $$(date -u +%Y-%m-%dT%H:%M:%SZ)"; \
 	  echo "# commit $$commit, work tree $$([ $$changed -eq 0 ] && echo clean || echo "with $$changed changed or untracked paths")"; \
 	  git status --porcelain | sed 's/^/#   /'; \
 	  echo "# sign-off $(HANDOFF_SIGNOFF): $$verdict, of this layout, netlist and constraints"; \

@@ -1,7 +1,8 @@
 # deliberate test bug: the LEF abstract's pin fab_rsp_data[100] is one M5 track east of the
-# layout's, so it no longer stands above its return bit mc_rsp_data[100]
+# layout's, so it no longer stands above its return bit mc_rsp_data[100]; FAULT_PIN moves another
+# pin of the north or south edge instead
 set abstract [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}]/views/velvetleaf_ime.lef
-set pin {fab_rsp_data[100]}
+set pin [expr {[info exists ::env(FAULT_PIN)] ? $::env(FAULT_PIN) : "fab_rsp_data\[100\]"}]
 set shift_um 0.048
 
 set file [open $abstract]
