@@ -36,10 +36,11 @@ check_clock_tree:
 
 # Liberty views against the routed block's own timing at every corner, in the views' constraints
 # and again with the locked port drivers of the functional constraints
+VIEWS_PARASITICS ?= $(BUILD)/signoff/$(CONFIG)/parasitics
 check_views_match:
 	TOP=$(TOP) VIEWS_DIR=$(VIEWS_DIR) VIEWS_RESULTS=$(CHECKS_DIR)/views_match VIEWS_LAYOUT=$(PNR_DIR)/6_final.def \
 	  VIEWS_SDC=$(VIEWS_DIR)/$(TOP)_func.sdc VIEWS_LOCKED_SDC=constraints/$(TOP)_func.sdc VIEWS_SPEF=$(VIEWS_DIR)/$(TOP).spef \
-	  SIGNOFF_PARASITICS=$(BUILD)/signoff/$(CONFIG)/parasitics TIMER=$(OPENROAD) \
+	  SIGNOFF_PARASITICS=$(VIEWS_PARASITICS) TIMER=$(OPENROAD) \
 	  $(OPENROAD) -no_splash -exit checks/views_match.tcl
 
 # the LEF abstract against the final layout: outline, pins and their plan, obstructions

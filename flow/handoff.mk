@@ -82,6 +82,15 @@ handoff: $(PNR_DIR)/6_final.gds views $(HANDOFF_SDCS) $(HANDOFF_TIMING) $(HANDOF
 	@$(foreach net,VDD VSS,$(call handoff_put,$(HANDOFF_SIGNOFF)/ir/$(net).log,reports/ir/$(net).log,static IR drop of $(net)) && \
 	  $(call handoff_put,$(HANDOFF_SIGNOFF)/ir/$(net).voltage.csv,reports/ir/$(net).voltage.csv,voltage at the $(net) pin of each cell) && ) true
 
+# the views against the routed block with the release run's extraction, and the notes that say
+# how the views were checked and how the block is integrated
+	@$(MAKE) --no-print-directory check_views_match VIEWS_PARASITICS=$(HANDOFF_SIGNOFF)/parasitics > $(HANDOFF_WORK)/views_match.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/views_match.log; echo "handoff: FAIL the views check"; exit 1; }
+	@grep '^views match: [0-9]* failed' $(HANDOFF_WORK)/views_match.log
+	@$(call handoff_put,$(HANDOFF_WORK)/views_match.log,reports/views_match.log,the Liberty views against the routed block at SS$(handoff_comma) TT and FF)
+	@$(call handoff_put,doc/handoff.rst,doc/handoff.rst,how the views$(handoff_comma) the abstract and the drop-in part were checked)
+	@$(call handoff_put,doc/integration.rst,doc/integration.rst,integration notes of both grades)
+
 # the packaged abstract against the layout it stands for
 	@$(MAKE) --no-print-directory check_abstract_match ABSTRACT_LEF=$(HANDOFF_PACKAGE)/lef/$(CONFIG).lef
 	@$(call handoff_put,$(CHECKS_DIR)/abstract_match/run.log,reports/abstract_match.log,the LEF abstract checked against the final DEF and GDS)
