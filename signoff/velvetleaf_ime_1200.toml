@@ -59,17 +59,21 @@ from = ["u_cfg.cross_slverr", "u_cfg.cross_rdata"]
 reason = "held stable while the acknowledge is high; the APB side loads them only after its synchronized acknowledge rises"
 
 # faults of the own checks
+# The grade's tree is about 30 ps shorter than the released grade's, so the delay cell on a lane
+# leaf breaks the skew limit but not the insertion limit.
 [[fault]]
 name = "clock_leaf_delay_cell"
 build = "env PNR_DIR=build/velvetleaf_ime_1200/pnr openroad -no_splash -exit tests/faults/clock_tree_delay_cell.tcl"
 command = "make GRADE=1200 check_clock_tree"
-says = "func SS clk misses insertion, skew"
+says = "func SS clk misses skew"
 needs = ["build/velvetleaf_ime_1200/pnr/6_final.def"]
 release = true
 
+# In the grade's tree the south input registers hang on larger leaf buffers than the delay cell's
+# outline, so the fault delays the north input registers of the request path.
 [[fault]]
 name = "port_register_delay_cell"
-build = "env PNR_DIR=build/velvetleaf_ime_1200/pnr FAULT_SINKS='g_lane*.u_lane.block_e1*' openroad -no_splash -exit tests/faults/clock_tree_delay_cell.tcl"
+build = "env PNR_DIR=build/velvetleaf_ime_1200/pnr FAULT_SINKS='u_req_path.in_entry*' openroad -no_splash -exit tests/faults/clock_tree_delay_cell.tcl"
 command = "make GRADE=1200 check_clock_tree"
 says = "port registers: latest"
 needs = ["build/velvetleaf_ime_1200/pnr/6_final.def"]
