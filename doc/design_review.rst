@@ -222,3 +222,9 @@ a review of the speed grade ``velvetleaf_ime_1200`` (``clk`` at 0.833 ns).
        constraint that it cannot read.
      - sign-off's sdc and constrained checks on both grades in CI, the
        four-state reset check's line naming its period and reset length
+
+Section Speed grade 1200 of the Velvetleaf-IME specification requires the
+grade to be a drop-in part, with the LEF pins of ``velvetleaf_ime`` shape for
+shape. No finding was raised against it. The drop-in check covers it on every
+sign-off of the grade (``make GRADE=1200 check_dropin_match``, run r19), and
+its fault moves one pin of the grade's LEF by one M5 track.

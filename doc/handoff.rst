@@ -1,16 +1,51 @@
 Velvetleaf-IME hand-off views and their checks
 ==============================================
 
-The routed macro ``velvetleaf_ime`` is handed over with a Liberty view at each
-of three corners, written from the routed block and the same extraction that
-sign-off makes of it.
+The routed macro ``velvetleaf_ime`` is handed over in two speed grades, each
+with a Liberty view at each of three corners, written from the routed block
+and the same extraction that sign-off makes of it.
 The top times each of the four instances from these views with its own
 constraints and derates, so every port arc and the clock latency of a view
 must agree with the block's own timing in the same context within 5 ps. The
-figures below are from run r12, the whole sign-off of release 1.0, and hold
-for release 1.1 (run r14), whose layout and views are the same. The LEF
-abstract of release 1.1 opens its pins to a top's router, and a routing trial
-of four instances checks that.
+figures of ``velvetleaf_ime`` below are from run r12, the whole sign-off of
+release 1.0, and hold for releases 1.1 (run r14) and 1.2 (run r19), whose
+layout and views are the same. The figures of ``velvetleaf_ime_1200`` are from
+run r19. The LEF abstract opens its pins to a top's router, and a routing
+trial of four instances checks that.
+
+Packages
+--------
+
+Each grade is built in its own folder and packed into its own package, after
+its release run, with ``HANDOFF_SIGNOFF`` naming that run's folder. Every file
+in a package is named by its grade, and every view in it (GDS, LEF, Liberty,
+netlist, SPEF and SDC) describes the cell ``velvetleaf_ime``, so the chip's
+netlist does not change with the grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - grade
+     - command
+     - package
+   * - ``velvetleaf_ime``, ``clk`` 0.941 ns
+     - ``make handoff``
+     - ``build/handoff/velvetleaf_ime/``
+   * - ``velvetleaf_ime_1200``, ``clk`` 0.833 ns
+     - ``make GRADE=1200 handoff``
+     - ``build/velvetleaf_ime_1200/handoff/velvetleaf_ime_1200/``
+
+A package holds ``gds/``, ``lef/``, ``lib/`` (SS, TT and FF), ``netlist/``,
+``spef/`` and ``sdc/`` (``func`` and ``shift``, resolved on the final layout),
+sign-off's timing and IR-drop reports of the release run under ``reports/``,
+the log of the views check run again with the release run's extraction, the
+logs of the abstract check and the routing trial on the packaged LEF, this
+note and the integration notes under ``doc/``, and MANIFEST.tsv with the
+commit and each file's SHA-256. The package of ``velvetleaf_ime_1200`` also
+holds the log of the drop-in check on its packaged LEF. The packing stops if
+the sign-off report does not describe the layout, netlist and constraints at
+hand.
 
 Views
 -----
@@ -31,8 +66,10 @@ Views
      - 0.77 V, 0 C
      - ``velvetleaf_ime_ff.lib``
 
-``make views`` writes them into ``build/pnr/views/``, one corner a session, so
-that no view takes delays from another corner. The parasitics are extracted
+In the package of ``velvetleaf_ime_1200`` the files are named
+``velvetleaf_ime_1200_ss.lib`` and so on. ``make views`` writes them into
+``build/pnr/views/`` (``build/velvetleaf_ime_1200/pnr/views/`` with
+``GRADE=1200``), one corner a session, so that no view takes delays from another corner. The parasitics are extracted
 from the final DEF by OpenROAD with the platform's rules and the platform's
 resistance of each cut, which gives the same SPEF as sign-off's extraction
 apart from its date line. The router's own extraction has no cut resistance,
@@ -174,6 +211,74 @@ largest differences, the view's figure less the block's, were these (in ps):
      - +1.1
      -
 
+Run r19 checked the views of ``velvetleaf_ime_1200`` in the same way, on its
+own final layout and extraction at 0.833 ns. Every arc agreed within 5 ps. The
+largest differences were these (in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - context
+     - setup
+     - hold
+     - outputs
+     - latency
+   * - SS
+     - plain
+     - -3.5
+     - +0.1
+     - -1.0
+     - 0.0
+   * - SS
+     - locked
+     - -4.5
+     - -3.9
+     - +1.3
+     -
+   * - SS
+     - load
+     -
+     -
+     - +1.2
+     -
+   * - TT
+     - plain
+     - -0.8
+     - +0.2
+     - -0.9
+     - -0.5
+   * - TT
+     - locked
+     - -4.4
+     - -3.8
+     - +1.1
+     -
+   * - TT
+     - load
+     -
+     -
+     - +1.1
+     -
+   * - FF
+     - plain
+     - -0.3
+     - -0.1
+     - -0.7
+     - -0.7
+   * - FF
+     - locked
+     - -3.6
+     - -3.1
+     - +1.0
+     -
+   * - FF
+     - load
+     -
+     -
+     - +1.1
+     -
+
 The views of run r08 were written with the router's joint-input timing on and
 failed the check at SS (setup 8.1 ps early at ``apb_psel``, hold 5.6 ps late
 at ``mc_req_ready``) and in the locked context at TT. Run r09 records the
@@ -185,8 +290,10 @@ In the locked context the driver sees each port as the view's lumped pin
 capacitance, where the block has the extracted wire. On a long port net this
 makes the view early in setup and in hold, by up to 4.5 ps in setup
 (``apb_psel`` at SS) and 3.5 ps in hold (``apb_paddr[6]`` at TT, 10.1 fF of
-wire). The hold side is optimistic, so a top that times hold from the views should keep 4 ps of margin
-at the block's inputs.
+wire), and in ``velvetleaf_ime_1200`` by up to 3.9 ps in hold
+(``mc_rsp_tag[0]`` at SS). The hold side is optimistic, so a top that times
+hold from the views of either grade should keep 4 ps of margin at the block's
+inputs.
 
 Abstract and routing trial
 --------------------------
@@ -273,6 +380,27 @@ another net's metal finds no clear access to a pin inside one, which held for
 713 pins, and this trial does not show how such a tool fares. On the release
 1.1 LEF the top routed clean.
 
+Drop-in check
+-------------
+
+``velvetleaf_ime_1200`` must fit the slot of ``velvetleaf_ime`` without any
+change at the top. ``make GRADE=1200 check_dropin_match`` reads both LEF
+abstracts and fails on any difference in the macro's name, class or size, in
+the set of pins, or in a pin's direction, use, layer or rectangles, which must
+be equal exactly. It names the first 20 differences by pin. The supply pins
+are compared too, so the M7 straps that the chip's M8 straps cross stand in
+the same places. The obstructions are not compared, because they follow each
+grade's routing, and the abstract check holds the clear strip beside every
+pin for each LEF on its own.
+
+The check is one of the grade's own checks in ``make GRADE=1200 signoff``,
+which first builds the released grade's views. Its fault moves
+``mc_rsp_data[200]`` of the grade's LEF one M5 track east (0.048 um), and the
+check then fails with ``FAIL pin mc_rsp_data[200] shapes differ``. In run
+r19 the check compared 775 pins and 811 pin shapes and found no difference,
+and the routing trial on the grade's LEF gave the same channel use as on the
+released one.
+
 Not checked
 -----------
 
@@ -290,3 +418,5 @@ Not checked
 * The trial's ports stand at the channels' north ends, one M5 track each, so
   it cannot try a gap under 6.0 um, and it routes every APB and scan net on
   its own where a chip shares the APB bus. It tried R0 only.
+* The drop-in check compares the abstracts, not the GDS of the two grades.
+  Each LEF is held to its own final layout by the abstract check.

@@ -4,17 +4,102 @@ Velvetleaf-IME integration notes
 Velvetleaf-IME is delivered as one hardened ASAP7 macro, ``velvetleaf_ime``,
 which the SoC places four times side by side, one instance per pair of LPDDR5X
 channels, between the controllers on the south and the coherent fabric on the
-north. The function, ports and registers are given in the Velvetleaf-IME
+north. It comes in two speed grades that fit the same slot (section Speed
+grades). The function, ports and registers are given in the Velvetleaf-IME
 specification and the Velvetleaf-IME interface specification.
 
-The figures in these notes are read from the routed layout of release 1.1,
-run r14, its whole sign-off, its LEF abstract and its Liberty views, unless a
-figure names another run. The layout of r14 is the same DEF as that of r07 and
-of release 1.0 (r12). Pin access and the channel between instances are taken
-from the routing trial of r13 and r14 (Velvetleaf-IME hand-off views and their
-checks, section Abstract and routing trial).
+The figures in these notes are read from the routed layout of
+``velvetleaf_ime`` in release 1.1, run r14, its whole sign-off, its LEF
+abstract and its Liberty views, unless a figure names another run. The layout
+of r14 is the same DEF as that of r07 and of release 1.0 (r12), and the clean
+build of release 1.2 (run r19) gave it again. Figures of
+``velvetleaf_ime_1200`` are from run r19 and stand in section Speed grades.
+Pin access and the channel between instances are taken from the routing trial
+of r13 and r14 (Velvetleaf-IME hand-off views and their checks, section
+Abstract and routing trial).
 Figures that rest on the typical-only views of the memory macros are marked as
 estimates.
+
+Speed grades
+------------
+
+``velvetleaf_ime`` runs ``clk`` at 0.941 ns (1.0625 GHz, 34.0 GB/s an
+instance). ``velvetleaf_ime_1200`` runs it at 0.833 ns (1.2 GHz, 38.4 GB/s),
+which serves a pair of x16 LPDDR5X channels at 9600 MT/s. Both are built from
+the same RTL with four lanes, in the same outline, with the same macro
+placement, pins, power grid and scan chains, and every file of both describes
+a cell named ``velvetleaf_ime``. A chip picks a grade by the files that it
+reads, and the chip's netlist is the same for both.
+
+The two are pin-compatible. The grade's LEF has the size of the released
+grade's and the same 775 pins, each with the same direction, use, layer and
+rectangles, exactly, which the drop-in check (``make GRADE=1200
+check_dropin_match``) holds on every sign-off of the grade. In run r19 it
+compared 775 pins and 811 pin shapes and found no difference. Only the
+obstructions differ, as they follow each grade's own routing, and each keeps
+the clear strip beside every pin. The routing trial of four instances on the
+grade's LEF routed clean with the channel use of the released grade (124 of
+489 tracks at the busiest cut, run r19), so the top's channels, instance
+pitch, pin tracks and M8 straps need no change when it changes grade.
+
+What differs is timing, power and the reset:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - ``velvetleaf_ime``
+     - ``velvetleaf_ime_1200``
+   * - ``clk`` period in ``func``
+     - 0.941 ns
+     - 0.833 ns
+   * - hand-off package
+     - ``build/handoff/velvetleaf_ime/``
+     - ``build/velvetleaf_ime_1200/handoff/velvetleaf_ime_1200/``
+   * - Liberty views
+     - ``lib/velvetleaf_ime_ss.lib``, ``_tt``, ``_ff``
+     - ``lib/velvetleaf_ime_1200_ss.lib``, ``_tt``, ``_ff``
+   * - ``clk`` latency of the views, max and min, SS (ps)
+     - 288.0, 150.6
+     - 263.5, 135.0
+   * - ``apb_clk`` latency of the views, max and min, SS (ps)
+     - 115.6, 107.2
+     - 124.9, 117.1
+   * - mean ``clk`` arrival at the registers, SS, TT, FF (ps)
+     - 259.5, 188.1, 148.0
+     - 228.9, 167.3, 133.0
+   * - worst hold slack inside the block, FF
+     - +10.9 ps
+     - +11.1 ps
+   * - power over the workload window, TT (estimate)
+     - 92.5 mW
+     - 105.3 mW
+   * - supply current at 0.70 V, an instance
+     - about 132 mA
+     - about 150 mA
+   * - static IR drop, VDD and VSS (estimate)
+     - 1.57%, 1.49%
+     - 1.77%, 1.68%
+   * - the chip's share of 2.5% at each instance, VDD and VSS
+     - 6.5 mV, 7.1 mV
+     - 5.1 mV, 5.7 mV
+   * - ``rst_n`` minimum
+     - 48 ``clk`` cycles
+     - 54 ``clk`` cycles
+
+The netlist, GDS and SPEF of each grade are its own, because each grade was
+synthesized and routed at its own period. The port delays, the drivers and
+loads assumed at the ports, ``apb_clk``, the shift clock, the ``apb_rst_n``
+minimum and the rules for the controller and the fabric are the same. A chip
+that changes grade must read the grade's Liberty views, balance its clock tree
+to the latencies that they state, and give ``rst_n`` the grade's minimum. The
+remaining sections give the figures of ``velvetleaf_ime``. The views of
+``velvetleaf_ime_1200`` agree with its routed block within 4.5 ps on every
+port arc and 0.7 ps in clock latency at every corner (run r19), and read hold
+up to 3.9 ps early with a driver at the port, so the 4 ps of hold margin at
+the block's inputs holds for both grades. The view check results of both
+grades are in Velvetleaf-IME hand-off views and their checks.
 
 Views
 -----
@@ -570,7 +655,8 @@ takes as a false error on a reused tag. If the beat arrives after the reused
 tag's new mask has been written, it is decrypted with the new line's keys and
 leaves as good data, and being a last beat it clears the tag's flag, so the
 new line's own beats leave with the error. A controller that needs more than
-the 48-cycle minimum to discard its reads must be given a longer reset.
+the grade's minimum (48 or 54 cycles) to discard its reads must be given a
+longer reset.
 
 The fabric must keep these rules:
 

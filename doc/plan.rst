@@ -1132,7 +1132,10 @@ A pair of x16 LPDDR5X channels at 9600 MT/s delivers 38.4 GB/s. At one
 256-bit beat per cycle that needs ``clk`` at 1.2 GHz, so the second speed
 grade, ``velvetleaf_ime_1200``, runs ``clk`` at 0.833 ns. It is a drop-in part
 for ``velvetleaf_ime``: the same RTL with ``LANES`` at 4, the same outline,
-macro placement and orientation, and the same pin positions. It has its own
+macro placement and orientation, and the same pin positions. Its LEF
+abstract must have the size of the released grade's and the same pins, each
+with the same direction, use, layer and rectangles, so that a chip changes
+grade without touching its placement or routing. It has its own
 design description, sign-off configuration and locked limits, and one flow
 and one set of constraints serve both grades. The core period is the only
 value that the constraints take from the grade.
@@ -1191,7 +1194,10 @@ The stage budget at 0.833 ns is derived as for 0.941 ns.
 The plan's estimate of three rounds (about 700 ps) does not fit this budget,
 but the routed layout of ``velvetleaf_ime`` has a worst setup slack of
 +125.2 ps at SS (run r14). The same paths would keep about +17 ps at
-0.833 ns, so the grade is to close by physical work on the same stage cuts.
+0.833 ns. Synthesized and laid out at 0.833 ns with every setting of
+``velvetleaf_ime`` unchanged, the grade met setup with +77.9 ps at SS (run
+r16, repeated by the release build r19), so the two grades share the stage
+cuts and every flow setting.
 
 .. list-table::
    :header-rows: 1

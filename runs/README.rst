@@ -3,8 +3,8 @@ Layout runs
 
 Each row is one run of the flow on the full design. Setup figures are at SS with 5% OCV
 and 28 ps of uncertainty, hold figures at FF. Figures before routing are the flow's own
-estimates; r06, r07, r10, r12, r14, r15, r16 and r18 are sign-off's extraction and timing. Runs r15
-and r16 are of the 1.2 GHz grade ``velvetleaf_ime_1200``, timed at 0.833 ns. Each run that decided something has a
+estimates; r06, r07, r10, r12, r14, r15, r16, r18 and r19 are sign-off's extraction and timing. Runs r15
+and r16 and the second row of r19 are of the 1.2 GHz grade ``velvetleaf_ime_1200``, timed at 0.833 ns. Each run that decided something has a
 record beside this table.
 
 .. list-table::
@@ -200,3 +200,24 @@ record beside this table.
      - 0
      - 7,693
      - r18_released_grade_after_1200.rst
+   * - r19
+     - 09ba7da
+     - release 1.2, one clean checkout of both grades: ``velvetleaf_ime``, whole sign-off and
+       release run
+     - +125.2
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 7,693
+     - r19_release_1_2.rst
+   * - r19
+     - 09ba7da
+     - release 1.2, the same checkout: ``velvetleaf_ime_1200``, whole sign-off and release run
+     - +77.9
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 7,707
+     - r19_release_1_2.rst
