@@ -180,12 +180,17 @@ on the views and on integration. ``velvetleaf_ime`` has 32 files and
 ``velvetleaf_ime_1200`` 33, the log of the drop-in check on its packaged LEF
 being the extra one, each with MANIFEST.tsv::
 
-  handoff: build/handoff/velvetleaf_ime, 32 files, commit ...
-  handoff: build/velvetleaf_ime_1200/handoff/velvetleaf_ime_1200, 33 files, commit ...
+  handoff: build/handoff/velvetleaf_ime, 32 files, commit b0ee32e
+  handoff: build/velvetleaf_ime_1200/handoff/velvetleaf_ime_1200, 33 files, commit b0ee32e
+  # commit b0ee32e2b855cbd5bb670811c09981afe16233da, work tree clean
   # sign-off build/velvetleaf_ime_1200/signoff_release: PASS release, of this layout, netlist and constraints
   create_clock -name clk -period 833.000 [get_ports {clk}]
 
-The last line is from the grade's resolved ``func`` constraints. Run again on
+Both were packed at the release commit b0ee32e, with the clone moved to it
+from f52e29e (the commits between change the packing and documents only). The
+packaged LEF of ``velvetleaf_ime`` has the SHA-256 of release 1.1's
+(66d0a208...afd54be). The last line is from the grade's resolved ``func``
+constraints. Run again on
 the packaged files, the views check, the abstract check, the routing trial and
 the drop-in check each ended with 0 failed. The first packing of the grade
 stopped on a quote mark in the text of its drop-in log's manifest line, which
