@@ -39,10 +39,10 @@ home directory, ran these steps in this order:
      - SIGNOFF PASS
 
 The build to the first verdict of each grade took 52 min 56 s, on four to
-twelve cores, and the three release runs 1 h 17 min 55 s more. The final DEF of ``velvetleaf_ime`` is byte
-for byte that of releases 1.0 and 1.1 (SHA-256 1723505a...9eb2ef, as in r07,
-r12, r14 and r18), and that of ``velvetleaf_ime_1200`` is byte for byte that
-of r16. Every recorded figure of both grades lay within the record's bounds,
+twelve cores, and the three release runs 1 h 17 min 55 s more. The final DEF
+of ``velvetleaf_ime`` is byte for byte that of releases 1.0 and 1.1 (SHA-256
+1723505a...9eb2ef, as in r07, r12, r14 and r18), and that of
+``velvetleaf_ime_1200`` is byte for byte that of r16. Every recorded figure of both grades lay within the record's bounds,
 so no run used ``--record`` and runs/signoff.csv is unchanged.
 
 The grade's first release run
@@ -190,13 +190,11 @@ Both were packed at the release commit b0ee32e, with the clone moved to it
 from f52e29e (the commits between change the packing and documents only). The
 packaged LEF of ``velvetleaf_ime`` has the SHA-256 of release 1.1's
 (66d0a208...afd54be). The last line is from the grade's resolved ``func``
-constraints. Run again on
-the packaged files, the views check, the abstract check, the routing trial and
-the drop-in check each ended with 0 failed. The first packing of the grade
-stopped on a quote mark in the text of its drop-in log's manifest line, which
-the shell took as the end of a string. Commit 23e7ab7 removed it, and the
-packing was repeated.
-
+constraints. Run again on the packaged files, the views check, the abstract
+check, the routing trial and the drop-in check each ended with 0 failed. The
+first packing of the grade stopped on a quote mark in the text of its drop-in
+log's manifest line, which the shell took as the end of a string. Commit
+23e7ab7 removed it, and the packing was repeated.
 
 What was not run: no top with either grade's views beyond the routing trial,
 and no timing of a chip that mixes the grades. The figures that rest on the
