@@ -80,6 +80,7 @@ PNR_RUN := $(PNR) -exit
 PNR_PLACE_HOOK := tools/hooks/place_report.tcl
 PNR_CTS_HOOK := tools/hooks/cts_tree.tcl
 PNR_ROUTE_HOOK := tools/hooks/route.tcl
+PNR_ECO_HOOK := tools/hooks/eco.tcl
 
 # gate-level runs of the project's own checks: four states from an unknown start, timing off
 GATE_SIM_THREADS ?= 3
