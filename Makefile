@@ -5,9 +5,15 @@ THREADS ?= 8
 # speed grade: empty for the released 1.0625 GHz part, 1200 for the 1.2 GHz one; each grade has its
 # own design description (which holds the core period), sign-off configuration and build folder
 GRADE ?=
-CONFIG := $(TOP)$(GRADE:%=_%)
-export DESIGN_FILE := design$(GRADE:%=_%).json
-BUILD := build$(GRADE:%=/$(CONFIG))
+GRADE_CONFIG := $(TOP)$(GRADE:%=_%)
+GRADE_BUILD := build$(GRADE:%=/$(GRADE_CONFIG))
+
+# a functional ECO on the grade's routed layout (ECO=eco1), built in a folder of its own under the
+# grade's, from the grade's sources with the ECO's patches applied
+ECO ?=
+CONFIG := $(GRADE_CONFIG)$(ECO:%=_%)
+export DESIGN_FILE := design$(GRADE:%=_%)$(ECO:%=_%).json
+BUILD := $(GRADE_BUILD)$(ECO:%=/%)
 CLK_PERIOD_NS := $(shell python3 -c "import json;print([c['period_ns'] for c in json.load(open('$(DESIGN_FILE)'))['clocks'] if c['port'] == 'clk'][0])")
 
 # the kit's platform, from the environment where it is set
@@ -32,6 +38,7 @@ $(BUILD)/stamps/rtl.sum: $(RTL_FILES) FORCE ; $(stamp)
 include flow/flow.mk
 include checks/checks.mk
 include flow/handoff.mk
+include eco/eco.mk
 
 # reference model's own tests
 model-test:
@@ -73,17 +80,35 @@ SIGNOFF_DIR := $(BUILD)/signoff/$(CONFIG)
 signoff/$(CONFIG).power.toml: $(PNR_DIR)/6_final.def checks/power_sources.py
 	python3 checks/power_sources.py $< $@
 
-# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, --release applies the release bars
+# One configuration: SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, --release
+# applies the release bars. An ECO has no placed stages of its own, so its floorplan is its grade's.
 SIGNOFF_ARGS ?=
-signoff: gds views final_picture signoff/$(CONFIG).power.toml $(if $(GRADE),released_views)
+.PHONY: signoff_config
+signoff_config: gds views final_picture signoff/$(CONFIG).power.toml $(if $(GRADE),released_views) \
+  $(if $(ECO),eco_sources synth grade_layout)
 	signoff run signoff/$(CONFIG).toml -j 4 --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS); status=$$?; \
-	$(MAKE) --no-print-directory own-checks check_floorplan || status=1; \
+	$(MAKE) --no-print-directory own-checks $(if $(ECO),,check_floorplan) || status=1; \
+	exit $$status
+
+# The release: each grade's layout, then its ECO, one after the other. GRADE= or GRADE=1200 picks
+# one grade, and ECO= or ECO=eco1 one of its configurations.
+ECOS := eco1
+SIGNOFF_GRADES := $(if $(filter file,$(origin GRADE)),- 1200,$(or $(GRADE),-))
+SIGNOFF_ECOS := $(if $(filter file,$(origin ECO)),- $(ECOS),$(or $(ECO),-))
+signoff:
+	@status=0; \
+	for grade in $(SIGNOFF_GRADES); do \
+	  for eco in $(SIGNOFF_ECOS); do \
+	    echo "== signoff GRADE=$${grade#-} ECO=$${eco#-}"; \
+	    $(MAKE) --no-print-directory GRADE=$${grade#-} ECO=$${eco#-} signoff_config || status=1; \
+	  done; \
+	done; \
 	exit $$status
 
 # a grade's drop-in check reads the released grade's abstract
 .PHONY: released_views
 released_views:
-	$(MAKE) --no-print-directory GRADE= views
+	$(MAKE) --no-print-directory GRADE= ECO= views
 
 # the small layout picture of the README, from the final layout's picture
 doc/layout.png: $(PNR_REPORTS)/final.png

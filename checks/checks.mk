@@ -3,8 +3,9 @@ CHECKS_DIR := $(BUILD)/checks
 OWN_CHECKS := check_clock_tree check_slvt_share check_scan_flush check_reset_xcheck check_views_match check_abstract_match \
   check_top_trial
 
-# a speed grade must fit the released part's slot, so its abstract's pins are held to that part's
-ifneq ($(GRADE),)
+# a speed grade must fit the released part's slot, and an ECO its grade's, so their abstracts' pins
+# are held to the released ones
+ifneq ($(GRADE)$(ECO),)
 OWN_CHECKS += check_dropin_match
 endif
 

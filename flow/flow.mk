@@ -92,9 +92,12 @@ $(PNR_STAMPS)/eco.sum: $(PNR_DIR)/6_2_route.odb $(FLOW_CORNERS) flow/route_setti
 $(PNR_DIR)/6_3_eco.odb: $(PNR_STAMPS)/eco.sum
 	$(call pnr_hooked_stage,eco,$(PNR_ROUTE_HOOK))
 
+# a functional ECO makes its final layout from the grade's own, by the ECO's script
+ifeq ($(ECO),)
 $(PNR_STAMPS)/final.sum: $(PNR_DIR)/6_3_eco.odb $(FLOW_CORNERS) flow/route_settings.tcl flow/finish.tcl $(PNR_ROUTE_HOOK) FORCE ; $(stamp)
 $(PNR_DIR)/6_final.odb: $(PNR_STAMPS)/final.sum
 	$(call pnr_hooked_stage,finish,$(PNR_ROUTE_HOOK))
+endif
 $(PNR_DIR)/6_final.v $(PNR_DIR)/6_final.spef: $(PNR_DIR)/6_final.odb ;
 
 # GDS from the final DEF and the kit's cells; the SRAM macros have no layout and stay black boxes
