@@ -49,12 +49,18 @@ CI_DIR := $(BUILD)/ci
 function:
 	signoff run signoff/$(CONFIG).toml --only lock,design,bench,mutants,coverage -j 8 --out $(CI_DIR)/function
 
+# an ECO's patched RTL and testbench, on every landing
+.PHONY: eco-function
+eco-function: eco_sources
+	signoff run signoff/$(CONFIG).toml --only lock,design,bench -j 8 --out $(CI_DIR)/eco-function
+
 # constraints and taps on the placed layout
 early: $(PNR_DIR)/5_place.def
 	signoff run signoff/$(CONFIG).toml --early $(PNR_DIR)/5_place.def --out $(CI_DIR)/early
 
 # the landing test: model, then for each grade the bench, synthesis, placement, equivalence of the
-# placed netlist, early sign-off and the floorplan targets; each step counts, and any miss fails the run
+# placed netlist, early sign-off and the floorplan targets, and the bench of the grade's ECO; each
+# step counts, and any miss fails the run
 CI_GRADES := $(TOP) $(TOP)_1200
 CI_STEPS := function synth equiv-synth place equiv-layout early check_floorplan
 ci:
@@ -67,6 +73,11 @@ ci:
 	    echo "== $$grade $$step"; \
 	    if $(MAKE) --no-print-directory $$setting $$step; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); missed="$$missed $$grade:$$step"; fi; \
+	  done; \
+	  for eco in $(ECOS); do \
+	    echo "== $${grade}_$$eco eco-function"; \
+	    if $(MAKE) --no-print-directory $$setting ECO=$$eco eco-function; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); missed="$$missed $${grade}_$$eco:eco-function"; fi; \
 	  done; \
 	done; \
 	echo "ci missed:$${missed:- none}"; \
