@@ -94,10 +94,11 @@ signoff/$(CONFIG).power.toml: $(PNR_DIR)/6_final.def checks/power_sources.py
 # One configuration: SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, --release
 # applies the release bars. An ECO has no placed stages of its own, so its floorplan is its grade's.
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= 4
 .PHONY: signoff_config
 signoff_config: gds views final_picture signoff/$(CONFIG).power.toml $(if $(GRADE),released_views) \
   $(if $(ECO),eco_sources synth grade_layout)
-	signoff run signoff/$(CONFIG).toml -j 4 --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS); status=$$?; \
+	signoff run signoff/$(CONFIG).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) --no-print-directory own-checks $(if $(ECO),,check_floorplan) || status=1; \
 	exit $$status
 

@@ -5,7 +5,7 @@ HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_PACKAGE := $(HANDOFF_DIR)/$(CONFIG)
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_LIST := $(HANDOFF_WORK)/contents.tsv
-HANDOFF_SIGNOFF ?= $(BUILD)/signoff/$(CONFIG)
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff_release
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
 
@@ -16,7 +16,15 @@ HANDOFF_IR := $(foreach net,VDD VSS,$(HANDOFF_SIGNOFF)/ir/$(net).log $(HANDOFF_S
 HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(TOP)_$(mode).sdc)
 handoff_comma := ,
 
-.PHONY: handoff handoff_signed_inputs
+.PHONY: handoff handoff_config handoff_signed_inputs
+
+# The released part of each grade is its latest ECO. GRADE= or GRADE=1200 picks one grade, and
+# ECO= the grade's own layout.
+HANDOFF_ECO = $(if $(filter file,$(origin ECO)),$(lastword $(ECOS)),$(or $(ECO),-))
+handoff:
+	@for grade in $(SIGNOFF_GRADES); do \
+	  $(MAKE) --no-print-directory GRADE=$${grade#-} ECO=$(patsubst -,,$(HANDOFF_ECO)) handoff_config || exit 1; \
+	done
 
 # sign-off makes these; the hand-off never runs it
 $(HANDOFF_SIGNOFF)/%:
@@ -47,7 +55,7 @@ $(HANDOFF_WORK)/$(TOP)_%.sdc: $(PNR_DIR)/6_final.def constraints/$(TOP)_%.sdc co
 # $(call handoff_put,FILE,PATH IN THE PACKAGE,CONTENT)
 handoff_put = install -D -m 0644 $(1) $(HANDOFF_PACKAGE)/$(2) && printf '%s\t%s\n' '$(2)' '$(3)' >> $(HANDOFF_LIST)
 
-handoff: $(PNR_DIR)/6_final.gds views $(HANDOFF_SDCS) $(HANDOFF_TIMING) $(HANDOFF_IR) | handoff_signed_inputs
+handoff_config: $(PNR_DIR)/6_final.gds views $(HANDOFF_SDCS) $(HANDOFF_TIMING) $(HANDOFF_IR) | handoff_signed_inputs
 	@test -f $(VIEWS_DIR)/$(TOP).lef || { echo "handoff: FAIL no $(VIEWS_DIR)/$(TOP).lef"; exit 1; }
 
 	rm -rf $(HANDOFF_PACKAGE)
@@ -97,9 +105,9 @@ handoff: $(PNR_DIR)/6_final.gds views $(HANDOFF_SDCS) $(HANDOFF_TIMING) $(HANDOF
 	@$(MAKE) --no-print-directory check_top_trial TRIAL_LEF=$(HANDOFF_PACKAGE)/lef/$(CONFIG).lef
 	@grep '^top trial:' $(CHECKS_DIR)/top_trial/run.log > $(HANDOFF_WORK)/top_trial.txt
 	@$(call handoff_put,$(HANDOFF_WORK)/top_trial.txt,reports/top_trial.txt,routing trial of four instances from the packaged LEF at the documented pitch)
-ifneq ($(GRADE),)
+ifneq ($(GRADE)$(ECO),)
 	@$(MAKE) --no-print-directory check_dropin_match DROPIN_LEF=$(HANDOFF_PACKAGE)/lef/$(CONFIG).lef
-	@$(call handoff_put,$(CHECKS_DIR)/dropin_match/run.log,reports/dropin_match.log,size and pins of the packaged LEF against those of the released $(TOP))
+	@$(call handoff_put,$(CHECKS_DIR)/dropin_match/run.log,reports/dropin_match.log,size and pins of the packaged LEF against those of $(DROPIN_REFERENCE))
 endif
 
 # manifest: every file with its digest, the commit and the state of the work tree

@@ -35,6 +35,24 @@ velvetleaf_ime_1200,setup_slack_ns,0.077944
 velvetleaf_ime_1200,synth_cells,37767
 velvetleaf_ime_1200,timed_endpoints,37645
 velvetleaf_ime_1200,wire_length_um,327677
+velvetleaf_ime_1200_eco1,bench_request_latency_cycles,2
+velvetleaf_ime_1200_eco1,bench_return_latency_cycles,10
+velvetleaf_ime_1200_eco1,bench_throughput_gbps,38.415
+velvetleaf_ime_1200_eco1,bench_workload_window_end_ns,8729.8
+velvetleaf_ime_1200_eco1,bench_workload_window_start_ns,5397.8
+velvetleaf_ime_1200_eco1,cell_area_um2,7709.35
+velvetleaf_ime_1200_eco1,core_area_um2,17657
+velvetleaf_ime_1200_eco1,die_area_um2,18478.1
+velvetleaf_ime_1200_eco1,excepted_endpoints,14560
+velvetleaf_ime_1200_eco1,exceptions,9
+velvetleaf_ime_1200_eco1,hold_slack_ns,0.011147
+velvetleaf_ime_1200_eco1,max_delays_ns,10.833
+velvetleaf_ime_1200_eco1,period_ns,0.833
+velvetleaf_ime_1200_eco1,power_mw,105.338
+velvetleaf_ime_1200_eco1,setup_slack_ns,0.077084
+velvetleaf_ime_1200_eco1,synth_cells,39013
+velvetleaf_ime_1200_eco1,timed_endpoints,37650
+velvetleaf_ime_1200_eco1,wire_length_um,327809
 velvetleaf_ime_eco1,bench_request_latency_cycles,2
 velvetleaf_ime_eco1,bench_return_latency_cycles,10
 velvetleaf_ime_eco1,bench_throughput_gbps,34.006

@@ -170,5 +170,5 @@ name = "dropin_moved_pin"
 build = "env PNR_DIR=build/velvetleaf_ime_1200/eco1/pnr FAULT_PIN='mc_rsp_data[200]' tclsh tests/faults/abstract_moved_pin.tcl"
 command = "make GRADE=1200 ECO=eco1 check_dropin_match"
 says = "FAIL pin mc_rsp_data[200] shapes differ"
-needs = ["build/velvetleaf_ime_1200/eco1/pnr/views/velvetleaf_ime.lef", "build/pnr/views/velvetleaf_ime.lef"]
+needs = ["build/velvetleaf_ime_1200/eco1/pnr/views/velvetleaf_ime.lef", "build/velvetleaf_ime_1200/pnr/views/velvetleaf_ime.lef"]
 release = true

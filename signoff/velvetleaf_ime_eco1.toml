@@ -160,3 +160,11 @@ command = "make ECO=eco1 check_top_trial"
 says = "channel ime_0 to ime_1 has 49 M5 tracks for 124 ports"
 needs = ["build/eco1/pnr/views/velvetleaf_ime.lef"]
 release = true
+
+[[fault]]
+name = "dropin_moved_pin"
+build = "env PNR_DIR=build/eco1/pnr FAULT_PIN='mc_rsp_data[200]' tclsh tests/faults/abstract_moved_pin.tcl"
+command = "make ECO=eco1 check_dropin_match"
+says = "FAIL pin mc_rsp_data[200] shapes differ"
+needs = ["build/eco1/pnr/views/velvetleaf_ime.lef", "build/pnr/views/velvetleaf_ime.lef"]
+release = true
