@@ -8,6 +8,8 @@ R10 and R11 came from a second pass over the corrected plan. R12 to R16 came
 from later work and from a review of the changed plan. R12 was found while
 the tag state was written and R13 at the trial placement. G1 to G3 came from
 a review of the speed grade ``velvetleaf_ime_1200`` (``clk`` at 0.833 ns).
+E1 to E6 came from a review of ECO1, the key-table lock of release 1.3,
+against the requirements and the plan with its section ECO1: key-table lock.
 
 .. list-table::
    :header-rows: 1
@@ -222,9 +224,75 @@ a review of the speed grade ``velvetleaf_ime_1200`` (``clk`` at 0.833 ns).
        constraint that it cannot read.
      - sign-off's sdc and constrained checks on both grades in CI, the
        four-state reset check's line naming its period and reset length
+   * - E1
+     - The plan put the LOCK flop on the shortest scan chain. The core chains
+       hold 365 or 366 flops and the ``apb_clk`` chain 87, so the rule picked
+       the ``apb_clk`` chain. In ``shift`` the two clock trees are not
+       balanced to each other (``clk`` insertion about 300 ps), so the hop
+       from an ``apb_clk`` flop into the ``clk`` flop misses hold by about
+       the difference, which a scan flush without delays does not show.
+     - serious
+     - The flop goes on a ``clk`` chain that already passes through
+       ``u_cfg``, never on the ``apb_clk`` chain, and the chain keeps at most
+       400 flops.
+     - the scan flush of that chain on the ECO's netlist, hold in ``shift``
+       at FF in the ECO's sign-off
+   * - E2
+     - The plan let the flop hang on any ``clk`` leaf beside ``u_cfg``, a
+       clock gate's output included. On a staging-word gate a write of 1 to
+       LOCK gets no edge. On the response gate the core reset, which acts
+       synchronously, gets none, so LOCK would outlast it.
+     - minor
+     - The flop hangs on an ungated ``clk`` leaf whose arrival lies inside
+       the current spread.
+     - equivalence of the ECO's netlist with the patched RTL synthesized
+       again, the clock script's insertion and skew on the ECO's layout
+   * - E3
+     - The plan's register table gave LOCK as readable, but its text left
+       every read unchanged and the change had no read-data term, so a read
+       of 0x034 would still fail as unmapped or return 0.
+     - minor
+     - 0x034 joins the mapped set and the read data. Only the reads of the
+       other offsets are unchanged.
+     - the testbench copy's read-back test of LOCK
+   * - E4
+     - A blocked write's error is decided in the core domain, and a
+       combinational term of LOCK on ``apb_pslverr`` would be a crossing
+       that the configuration does not list.
+     - filed as minor, but the case does not hold
+     - Release 1.2 already registers the core-side error beside the read
+       data on the response clock, and it crosses with the acknowledge as
+       held data. The lock's term joins that register, so ``ime_apb`` and
+       the crossings do not change. The plan now says so.
+     - sign-off's crossings check on the ECO's netlist
+   * - E5
+     - The lock's tests listed neither both resets together with LOCK set
+       nor a reset in each cycle of a write to LOCK or of a blocked write.
+       An APB reset during a write to LOCK can leave LOCK set or clear, and
+       the plan did not say how firmware learns which.
+     - minor
+     - Firmware reads LOCK back or writes 1 again, which never fails outside
+       a core reset, as the interface specification states. The testbench
+       copy adds both resets together with LOCK set and each reset in every
+       cycle of a write to LOCK and of a blocked write.
+     - the testbench copy's reset sweeps at 0.941 ns and 0.833 ns
+   * - E6
+     - ``make signoff`` and ``make GRADE=1200 signoff`` each signed off one
+       grade, while the release must come from one run that rebuilds every
+       configuration, ECOs included.
+     - minor
+     - One ``make signoff`` builds and signs off both grades, each base
+       layout before its ECO. ``GRADE`` selects one grade for partial runs.
+     - the release run of 1.3 from a clean checkout
 
 Section Speed grade 1200 of the Velvetleaf-IME specification requires the
 grade to be a drop-in part, with the LEF pins of ``velvetleaf_ime`` shape for
 shape. No finding was raised against it. The drop-in check covers it on every
 sign-off of the grade (``make GRADE=1200 check_dropin_match``, run r19), and
 its fault moves one pin of the grade's LEF by one M5 track.
+
+The review of ECO1 also noted a weakness that no change to the block
+removes. Scan shift can load any value into LOCK, as into the key pipe's
+data-key registers, so the lock does not resist a chip that gives scan
+access to an attacker. The interface specification, section Key-table lock,
+states that the chip must control access to scan.

@@ -20,6 +20,27 @@ Abstract and routing trial).
 Figures that rest on the typical-only views of the memory macros are marked as
 estimates.
 
+Release 1.3
+-----------
+
+Release 1.3 adds LOCK, a write lock of the key table at offset 0x034, to both
+grades (interface specification, section Key-table lock). It was made as an
+ECO on the routed layouts of release 1.2, so the packages of release 1.3,
+``velvetleaf_ime_eco1`` and ``velvetleaf_ime_1200_eco1``, keep their grade's
+outline, pins, macro placement, power grid and clock tree. The drop-in check
+holds each ECO's LEF to its grade's LEF of release 1.2 pin for pin, so a
+chip's floorplan and top routing need no change. The cell inside every file
+is still ``velvetleaf_ime``.
+
+The chip must control access to scan. Scan shift can load any value into
+LOCK, as into every other flop, the key pipe's data-key registers among them,
+so the lock does not resist a chip that gives an attacker scan access.
+
+The boot firmware writes 1 to LOCK once it has committed its slots. After an
+APB reset during that write, it reads LOCK back or writes 1 again (interface
+specification, section APB reset alone). The ECO adds one flop to one ``clk``
+chain of each grade (section Scan).
+
 Speed grades
 ------------
 
@@ -607,6 +628,13 @@ every chain.
 Chain k (1 to 19) runs through the k-th band of flops from the south, so its
 two pins sit at the band's height. A full load takes 366 shift cycles, 3.66 us
 at 10 ns.
+
+In release 1.3 the lock flop joins one chain beside the configuration
+registers, which changes that chain's length and so its polarity. In
+``velvetleaf_ime_eco1`` chain 14 holds 366 flops and returns its bits true.
+In ``velvetleaf_ime_1200_eco1`` chain 13 holds 367 flops and returns them
+inverted, and a full load takes 367 shift cycles. The other chains are those
+of release 1.2.
 
 ``scan_en`` is held at 0 in functional operation. In ``shift`` it is timed as
 an input of both clocks at 10 ns with the tester's budget, so its edges into

@@ -375,6 +375,12 @@ and ignore writes.
      - read only
      - 0
      - slot-valid flags 63 to 32, flag 32 + i in bit i
+   * - 0x034
+     - LOCK
+     - read, write 1 to set
+     - 0
+     - bit 0 reads 1 while the key table is locked. Writing 1 to bit 0 sets
+       it and writing 0 has no effect. Only a core reset clears it.
 
 The staging keeps its contents after a commit. The key table's contents are
 never read back over APB. A core reset returns all registers to their reset
@@ -392,6 +398,38 @@ COMMIT with bit 0 set. The COMMIT access completes after the slot has been
 written, so any request accepted after its completion uses the new
 contents. STATUS bit 0 therefore reads 0 after the COMMIT access completes.
 
+Key-table lock
+~~~~~~~~~~~~~~
+
+LOCK closes the key table to APB writes until the next core reset. The boot
+firmware programs its slots and then writes 1 to LOCK. While LOCK is set,
+every write to KEY0 to KEY7, SLOT and COMMIT completes with
+``apb_pslverr`` = 1 and has no effect on the staging, the slot index, the key
+table or any slot-valid flag. Reads are not affected by the lock. A write of
+0 to LOCK has no effect, and a write of 1 while LOCK is set completes without
+an error. A write to LOCK, like every other access, completes with an error
+and has no effect while the APB side sees the core in reset.
+
+No commit or invalidate can be pending when LOCK is set. APB carries one
+access at a time and a COMMIT access completes after its slot has been
+written, so STATUS bit 0 reads 0 when a write to LOCK starts. While LOCK is
+set no commit or invalidate can be scheduled, and STATUS bit 0 reads 0 until
+the next core reset.
+
+A core reset clears LOCK together with every slot-valid flag, so no slot is
+usable after it until it has been committed again. An APB reset alone leaves
+LOCK as it is. Section Resets gives both cases.
+
+The lock does not resist scan access. Scan shift can load any value into
+LOCK, as into the key pipe's data-key registers, so the chip must control
+access to scan.
+
+LOCK is part of release 1.3 (ECO1) of both speed grades, ``velvetleaf_ime``
+and ``velvetleaf_ime_1200``. In release 1.2 and earlier, offset 0x034 is not
+in the map, so every access to it completes with ``apb_pslverr`` = 1. Every
+offset other than 0x034 reads as in release 1.2. The change is described in
+the Velvetleaf-IME specification, section ECO1: key-table lock.
+
 Errors
 ~~~~~~
 
@@ -401,10 +439,13 @@ these cases:
 - its address is not in the map, including one with ``apb_paddr[1:0]`` not
   zero,
 - the APB side sees the core in reset. The access then completes in the first
-  cycle of its access phase.
+  cycle of its access phase,
+- it is a write to KEY0 to KEY7, SLOT or COMMIT while LOCK is set.
 
 A read of KEY0 to KEY7 or COMMIT returns 0 without an error. A write to
-STATUS, VALID_LO or VALID_HI is ignored and completes without an error.
+STATUS, VALID_LO or VALID_HI is ignored and completes without an error. The
+lock changes neither. A write of 0 to LOCK, or of 1 while LOCK is set,
+completes without an error.
 
 Where requests meet
 -------------------
@@ -459,6 +500,31 @@ north pins.
    * - commit against a core reset
      - The slot is invalid after the reset whether or not the write took
        place.
+   * - write to LOCK against a commit or invalidate
+     - No commit or invalidate is pending when LOCK is set (see Key-table
+       lock). A COMMIT that completed before the write to LOCK has taken
+       effect, and one after it fails and changes nothing. A COMMIT that an
+       APB reset abandons is written, if the core took it, two edges after
+       its decision, well before the core can take the next access.
+   * - LOCK set in mid-traffic
+     - Setting LOCK changes no slot, slot-valid flag or staging word and
+       does not lower ``fab_req_ready``. Requests before and after it read
+       the slots as committed, and lines in flight are not affected. A
+       blocked write to COMMIT is not a commit, so it neither lowers
+       ``fab_req_ready`` nor changes the keys of any request.
+   * - LOCK against a core reset
+     - LOCK is clear after the reset. A write to LOCK that is in flight when
+       ``rst_n`` falls, or whose setup phase ends before ``rst_n`` rises,
+       completes normally or fails, and does not set LOCK after the reset.
+       A write to KEY0 to KEY7, SLOT or COMMIT that is in flight when
+       ``rst_n`` falls with LOCK set fails and has no effect, because the
+       core takes it either before the reset, with LOCK set, or not at all.
+       The same holds with both resets together.
+   * - LOCK against an APB reset
+     - LOCK keeps its value. A write to LOCK that the reset abandons can
+       leave LOCK set or clear (see Resets, APB reset alone). A write to
+       KEY0 to KEY7, SLOT or COMMIT that the reset abandons while LOCK is set
+       has no effect.
 
 Resets
 ------
@@ -510,9 +576,11 @@ Core reset alone
 A core reset drops every request and beat inside the block.
 ``mc_req_valid`` and ``fab_rsp_valid`` fall without a handshake.
 ``fab_req_ready`` and ``mc_rsp_ready`` are low at every edge in reset. All
-tag-valid flags, slot-valid flags and core registers are cleared. The fabric
-retires all tags that it has outstanding at the engine, including requests
-that the block took at the two edges before the reset took effect.
+tag-valid flags, slot-valid flags and core registers are cleared, LOCK among
+them, so the key table is open to APB writes after the reset until LOCK is
+set again. The fabric retires all tags that it has outstanding at the
+engine, including requests that the block took at the two edges before the
+reset took effect.
 
 After the reset, a request is taken at the first edge out of reset, and a beat
 taken there leaves with the error, as does any beat until its tag is
@@ -533,14 +601,17 @@ APB reset alone
 ``apb_rst_n`` is the reset of the APB bus, so the master abandons its access
 together with the block. An access in flight is not completed, and its effect
 on the core may or may not take place. The core side of the crossing returns
-to idle once it sees the request fall. Core traffic, the registers and the
-keys are not affected. ``apb_pready`` is low at every edge in reset.
+to idle once it sees the request fall. Core traffic, the registers (LOCK
+among them) and the keys are not affected. ``apb_pready`` is low at every
+edge in reset.
 
 After the reset, the next access begins with its setup phase, as APB
 requires. With the core out of reset, an access whose setup phase ends at the
 first edge out of reset or later is served normally. A write that was abandoned and is then issued again
 takes effect once more, which changes nothing, since a repeated register
-write sets the same value.
+write sets the same value. After an APB reset during a write to LOCK, LOCK
+can be set or clear, so firmware reads LOCK back, or writes 1 again, which
+never fails outside a core reset.
 
 Both resets
 ~~~~~~~~~~~
@@ -548,7 +619,7 @@ Both resets
 Each reset acts on its domain as above, whatever the other does. With
 both asserted, the block accepts no transfer on any port, and an access
 presented after the APB reset ends fails until the APB side sees the core out
-of reset.
+of reset. LOCK is clear after both, as after a core reset alone.
 
 Rules around a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~

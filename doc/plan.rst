@@ -9,7 +9,9 @@ request's tag. When the two 256-bit beats of the line return, four cipher lanes
 decrypt one beat per cycle and deliver the plaintext to the fabric. The block
 is hardened flat as one ASAP7 macro, ``velvetleaf_ime``, at 1.0625 GHz, and the
 SoC places four instances side by side. A second speed grade of the same macro,
-``velvetleaf_ime_1200``, runs at 1.2 GHz (section Speed grade 1200). Its ports, protocols and registers
+``velvetleaf_ime_1200``, runs at 1.2 GHz (section Speed grade 1200). Release
+1.3 adds a write lock to the key table of both grades as a functional ECO
+(section ECO1: key-table lock). The block's ports, protocols and registers
 are specified in the Velvetleaf-IME interface specification.
 
 Function
@@ -185,7 +187,7 @@ holds four blocks.
      - APB slave in ``apb_clk`` and the APB side of the crossing
    * - ``ime_cfg``
      - core-side registers, 256-bit key staging, slot index, commit, status
-       and slot-valid readback
+       and slot-valid readback, and in release 1.3 the key-table lock
    * - ``ime_sram_tag``, ``ime_sram_key``
      - wrappers of the two memory macros
    * - ``ime_clock_gate``
@@ -467,8 +469,8 @@ setup uncertainty is 28 ps and the hold uncertainty 8 ps in both modes.
 
 The only paths between the clock domains are the APB crossing and the
 synchronized view of the core's reset. The crossing is a four-phase
-request and acknowledge handshake with the address, write data, direction and
-read data held stable while the request or acknowledge is high. The request,
+request and acknowledge handshake with the address, write data, direction,
+read data and error held stable while the request or acknowledge is high. The request,
 the acknowledge and the core-reset view each pass a two-flop synchronizer
 (``ime_sync``). The held buses are not synchronized and are bounded instead.
 Each path between the domains must arrive within one ``clk`` period
@@ -1316,3 +1318,232 @@ The RTL is frozen at commit 09ba7da. At that commit the scan-inserted netlist
 sets, at 53% starting utilization, a die of 192.240 x 96.120 um (18,478 um2)
 around a core of 187.920 x 93.960 um (17,657 um2). A later RTL change needs a
 reason from a report, a review or a failing test, named in its commit.
+
+ECO1: key-table lock
+--------------------
+
+Release 1.3 adds a write lock to the key table of both speed grades, as a
+functional ECO on their routed layouts of release 1.2. The boot firmware
+programs its slots and then writes 1 to LOCK at offset 0x034. From then until
+the next core reset no APB access can change a slot, its valid flag, the
+staging or the slot index. A core reset clears LOCK together with every
+slot-valid flag, so every slot must be committed again before it is used. The
+register and its outcomes are specified in the interface specification,
+sections Key-table lock and Where requests meet.
+
+Change
+~~~~~~
+
+The change is confined to ``ime_cfg``:
+
+- one flop on the ungated ``clk``, reset by the core reset and set by a write
+  of 1 to 0x034,
+- 0x034 in the mapped set and in the read data,
+- the gating of the write enables of the staging words (the enables of their
+  clock gates), of SLOT and of COMMIT,
+- a term in the core-side error for a write to KEY0 to KEY7, SLOT or COMMIT
+  while the flop is set.
+
+The core-side error is already registered beside the read data on the
+response clock, and it crosses with the acknowledge as held data. The new
+term joins that register, so ``ime_apb`` and the crossings do not change.
+
+Sources and build
+~~~~~~~~~~~~~~~~~
+
+The frozen RTL, testbench, flow scripts and configurations of release 1.2
+stay as they are, and ``make`` still rebuilds each grade's release 1.2
+database from them byte for byte. The folder ``eco/eco1/`` holds three
+patches, which ``make`` applies in name order to a copy of the RTL and the
+testbench under the grade's build folder (``build/eco1/src/`` and
+``build/velvetleaf_ime_1200/eco1/src/``), exactly as written. A patch that
+does not apply stops the build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - patch
+     - content
+   * - ``model.patch``
+     - the testbench's register map: 0x034 joins the mapped offsets, and it
+       leaves the list of unmapped offsets that the register test writes with
+       random data
+   * - ``rtl.patch``
+     - the change in ``ime_cfg`` above
+   * - ``tb.patch``
+     - additions only: the lock test and its tasks
+
+The patched RTL is synthesized again (``build/eco1/synth/``) as the reference
+of the equivalence checks. ``ECO=eco1`` selects the ECO in every make target,
+and ``GRADE`` the grade, as for the base layouts.
+
+Layout
+~~~~~~
+
+The block has no spare cells, so ECO1 is an all-layer ECO and not a
+metal-only one. The ECO's script, ``eco/eco1/layout.tcl``, works on the
+grade's routed release 1.2 database and finds every object by query: the
+configuration registers by their RTL names, the write strobe as the one gate
+that takes only ``busy`` and the access direction, and the core reset as the
+nearest copy of the reset synchronizer's output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - step
+     - work
+   * - netlist
+     - 18 cells: the lock flop, 15 gates and two hold buffers. The strobe's
+       loads (the staging-word, SLOT and COMMIT enables) move to the strobe
+       gated by the lock. The error and read-data terms go in ahead of any
+       hold buffer on their registers' inputs, so the hold padding of release
+       1.2 stays on those paths.
+   * - scan
+     - the new flop is a scan flop placed after the first pair of chained
+       configuration flops on one ungated ``clk`` leaf, so it shares their
+       chain, which keeps at most 400 flops. The ``apb_clk`` chain is never
+       used, because in ``shift`` the two clock trees are not balanced to
+       each other and the hop into a ``clk`` flop would miss hold.
+   * - clock
+     - the new flop hangs on that ungated leaf. On a gated leaf a write to
+       LOCK or a core reset could find no clock edge.
+   * - placement
+     - the fill cells inside a window around the new cells' mean start are
+       removed, the window growing until its freed rows hold four times the
+       cells' width. Each new cell, widest first, takes the free run of sites
+       nearest its start. Every other cell stays where it was.
+   * - routing
+     - an incremental global route, then the detailed route of the nets that
+       the patch touched only, whose wires are removed first
+   * - finish
+     - fill of the window, the grade's extraction, GDS and views
+
+Two hold buffers were added after the first trial of the script showed the
+new paths at the fast corner. The access registers run on the capture clock,
+which arrives earlier than the lock flop's leaf, and the response registers
+on a later leaf. One buffer delays the lock flop's set term and one the
+lock's copy to the error and read-data terms (hold through the patch at FF
+went from 9.5 to 13.1 ps on ``velvetleaf_ime`` and from 4.3 to 11.0 ps on
+``velvetleaf_ime_1200``, in the router's own timing).
+
+On ``velvetleaf_ime`` the skew at SS is 77.0 ps of the 80 ps allowed (see
+Clocking), so the extra load on the chosen leaf must not widen it.
+
+Sign-off
+~~~~~~~~
+
+One ``make signoff`` builds and signs off four configurations, each grade's
+base layout before its ECO. ``GRADE`` selects one grade for partial runs and
+``ECO`` one configuration of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - ``clk`` in ``func``
+     - layout
+     - release
+   * - ``velvetleaf_ime``
+     - 0.941 ns
+     - base, from the frozen sources
+     - 1.2
+   * - ``velvetleaf_ime_eco1``
+     - 0.941 ns
+     - ECO1 on the base layout
+     - 1.3
+   * - ``velvetleaf_ime_1200``
+     - 0.833 ns
+     - base, from the frozen sources
+     - 1.2
+   * - ``velvetleaf_ime_1200_eco1``
+     - 0.833 ns
+     - ECO1 on the base layout
+     - 1.3
+
+Release 1.2 consists of the base layouts and release 1.3 of the ECO
+layouts. After ECO1 the released part is the ECO's layout in each grade, and
+the hand-off packages are packed from the ECO's database.
+
+Each ECO configuration includes its grade's locked limits unchanged, with the
+grade's modes, macros, crossings and inserted ports, and reads the ECO's
+database and netlist and the patched RTL and testbench. Beyond the grade's
+own checks it has:
+
+- a frozen table against the grade's release 1.2 DEF, keeping ports, pins,
+  pin order, outline, placement and clock tree. Its one exception is the lock
+  flop, the clock tree's one new sink. The fill cells of the window are not
+  counted as start cells.
+- goals of its own on the cells added, moved and resized and the nets
+  rerouted, set from the patch's size before its first layout: 16 cells with
+  up to 8 more for repair (the two hold buffers are among them), and 38 nets
+  that it adds or touches, with as many again for neighbours that the router
+  may move,
+- the drop-in check of the ECO's LEF against the grade's release 1.2 LEF, so
+  the chip's floorplan and top routing do not change, with its fault,
+- equivalence of the ECO's final netlist with the patched RTL synthesized
+  again,
+- the grade's faults, except the two floorplan faults, which act on placed
+  stages that an ECO does not have.
+
+The figures to hold are those of release 1.2: setup at SS, hold at SS and FF,
+insertion delay, skew, port registers, IR drop, DRC and LVS, and views within
+5 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - goal
+     - ``velvetleaf_ime_eco1``
+     - ``velvetleaf_ime_1200_eco1``
+   * - cells added
+     - at most 24
+     - 18
+     - 18
+   * - start cells moved, resized
+     - none
+     - none
+     - none
+   * - nets rerouted
+     - at most 76
+     - 39
+     - 39
+   * - fill cells removed, added again
+     - (window only)
+     - 131, 124
+     - 102, (figure from r20)
+   * - flops in the chain that holds LOCK
+     - at most 400
+     - 366 (chain 14)
+     - 367 (chain 13)
+   * - skew at SS
+     - at most 80 ps
+     - (figure from r20)
+     - (figure from r20)
+
+Lock tests
+~~~~~~~~~~
+
+The testbench copy keeps every existing run and check, except that its
+register test no longer expects an access to 0x034 to fail, and adds the run
+``lock`` (``+test=lock +seed=1``). The sign-off command allows 12 runs of the
+bench and 11 were in use, so the lock's cases share one run:
+
+- each blocked write (every KEY word, SLOT, and COMMIT with bit 0, bit 1 and
+  both) with its error and no effect on SLOT, the slot-valid flags, STATUS or
+  traffic, which keeps decrypting with the old keys,
+- writes of 0 and of 1 to LOCK, while clear and while set, and its read-back,
+- LOCK set in mid-traffic, right after a commit,
+- a core reset alone, an APB reset alone and both together with LOCK set,
+- each reset in every core cycle of a write to LOCK and of a blocked write,
+  and the first access after each reset.
+
+The run is made at the period of each grade. A dropped gating of the
+staging-word writes cannot be seen at the ports: a blocked commit is the only
+way to read the staging, and the core reset that opens the lock clears the
+staging too. The equivalence checks cover that part of the change.
+
+The scan flush covers the chain that holds the new flop, and hold in
+``shift`` at FF covers its hop from the chain's previous flop.
