@@ -107,7 +107,7 @@ handoff_config: $(PNR_DIR)/6_final.gds views $(HANDOFF_SDCS) $(HANDOFF_TIMING) $
 	@$(call handoff_put,$(HANDOFF_WORK)/top_trial.txt,reports/top_trial.txt,routing trial of four instances from the packaged LEF at the documented pitch)
 ifneq ($(GRADE)$(ECO),)
 	@$(MAKE) --no-print-directory check_dropin_match DROPIN_LEF=$(HANDOFF_PACKAGE)/lef/$(CONFIG).lef
-	@$(call handoff_put,$(CHECKS_DIR)/dropin_match/run.log,reports/dropin_match.log,size and pins of the packaged LEF against those of $(DROPIN_REFERENCE))
+	@$(call handoff_put,$(CHECKS_DIR)/dropin_match/run.log,reports/dropin_match.log,size and pins of the packaged LEF against those of $(if $(ECO),the release 1.2 LEF of its grade,the released $(TOP)))
 endif
 
 # manifest: every file with its digest, the commit and the state of the work tree
