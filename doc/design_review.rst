@@ -236,7 +236,8 @@ against the requirements and the plan with its section ECO1: key-table lock.
        ``u_cfg``, never on the ``apb_clk`` chain, and the chain keeps at most
        400 flops.
      - the scan flush of that chain on the ECO's netlist, hold in ``shift``
-       at FF in the ECO's sign-off
+       at FF in the ECO's sign-off (r20: chain 14 of 366 and chain 13 of 367
+       flops flushed, shift hold +10.9 and +11.1 ps)
    * - E2
      - The plan let the flop hang on any ``clk`` leaf beside ``u_cfg``, a
        clock gate's output included. On a staging-word gate a write of 1 to
@@ -246,7 +247,8 @@ against the requirements and the plan with its section ECO1: key-table lock.
      - The flop hangs on an ungated ``clk`` leaf whose arrival lies inside
        the current spread.
      - equivalence of the ECO's netlist with the patched RTL synthesized
-       again, the clock script's insertion and skew on the ECO's layout
+       again, the clock script's insertion and skew on the ECO's layout (r20:
+       equivalent, skew at SS 77.0 and 73.6 ps as in release 1.2)
    * - E3
      - The plan's register table gave LOCK as readable, but its text left
        every read unchanged and the change had no read-data term, so a read
@@ -254,7 +256,7 @@ against the requirements and the plan with its section ECO1: key-table lock.
      - minor
      - 0x034 joins the mapped set and the read data. Only the reads of the
        other offsets are unchanged.
-     - the testbench copy's read-back test of LOCK
+     - the testbench copy's read-back test of LOCK (run ``lock``, r20)
    * - E4
      - A blocked write's error is decided in the core domain, and a
        combinational term of LOCK on ``apb_pslverr`` would be a crossing
@@ -264,7 +266,7 @@ against the requirements and the plan with its section ECO1: key-table lock.
        data on the response clock, and it crosses with the acknowledge as
        held data. The lock's term joins that register, so ``ime_apb`` and
        the crossings do not change. The plan now says so.
-     - sign-off's crossings check on the ECO's netlist
+     - sign-off's crossings check on the ECO's netlist (r20, 9 of 9 items)
    * - E5
      - The lock's tests listed neither both resets together with LOCK set
        nor a reset in each cycle of a write to LOCK or of a blocked write.
@@ -275,7 +277,8 @@ against the requirements and the plan with its section ECO1: key-table lock.
        a core reset, as the interface specification states. The testbench
        copy adds both resets together with LOCK set and each reset in every
        cycle of a write to LOCK and of a blocked write.
-     - the testbench copy's reset sweeps at 0.941 ns and 0.833 ns
+     - the testbench copy's reset sweeps at 0.941 ns and 0.833 ns (run
+       ``lock`` in both ECO sign-offs, r20)
    * - E6
      - ``make signoff`` and ``make GRADE=1200 signoff`` each signed off one
        grade, while the release must come from one run that rebuilds every
@@ -283,7 +286,7 @@ against the requirements and the plan with its section ECO1: key-table lock.
      - minor
      - One ``make signoff`` builds and signs off both grades, each base
        layout before its ECO. ``GRADE`` selects one grade for partial runs.
-     - the release run of 1.3 from a clean checkout
+     - the release run of 1.3 from a clean checkout (r20)
 
 Section Speed grade 1200 of the Velvetleaf-IME specification requires the
 grade to be a drop-in part, with the LEF pins of ``velvetleaf_ime`` shape for

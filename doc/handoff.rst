@@ -16,25 +16,36 @@ trial of four instances checks that.
 Packages
 --------
 
-Each grade is built in its own folder and packed into its own package, after
-its release run, with ``HANDOFF_SIGNOFF`` naming that run's folder. Every file
-in a package is named by its grade, and every view in it (GDS, LEF, Liberty,
-netlist, SPEF and SDC) describes the cell ``velvetleaf_ime``, so the chip's
-netlist does not change with the grade.
+The released part of each grade is its latest layout, which is the layout of
+ECO1 (release 1.3). Each configuration is built in its own folder, and
+``make handoff`` packs each grade's ECO after its release run, which sign-off
+writes to ``signoff_release/`` in the ECO's build folder (``HANDOFF_SIGNOFF``
+names another). Every file in a package is named by its configuration, and
+every view in it (GDS, LEF, Liberty, netlist, SPEF and SDC) describes the cell
+``velvetleaf_ime``, so the chip's netlist does not change with the grade or
+the release.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 26 52
+   :widths: 30 24 46
 
-   * - grade
+   * - configuration
      - command
      - package
-   * - ``velvetleaf_ime``, ``clk`` 0.941 ns
-     - ``make handoff``
-     - ``build/handoff/velvetleaf_ime/``
-   * - ``velvetleaf_ime_1200``, ``clk`` 0.833 ns
+   * - ``velvetleaf_ime_eco1``, ``clk`` 0.941 ns, release 1.3
+     - ``make GRADE= handoff``
+     - ``build/eco1/handoff/velvetleaf_ime_eco1/``
+   * - ``velvetleaf_ime_1200_eco1``, ``clk`` 0.833 ns, release 1.3
      - ``make GRADE=1200 handoff``
+     - ``build/velvetleaf_ime_1200/eco1/handoff/velvetleaf_ime_1200_eco1/``
+   * - ``velvetleaf_ime``, release 1.2
+     - ``make GRADE= ECO= handoff``
+     - ``build/handoff/velvetleaf_ime/``
+   * - ``velvetleaf_ime_1200``, release 1.2
+     - ``make GRADE=1200 ECO= handoff``
      - ``build/velvetleaf_ime_1200/handoff/velvetleaf_ime_1200/``
+
+``make handoff`` alone packs both grades of release 1.3.
 
 A package holds ``gds/``, ``lef/``, ``lib/`` (SS, TT and FF), ``netlist/``,
 ``spef/`` and ``sdc/`` (``func`` and ``shift``, resolved on the final layout),
@@ -42,10 +53,11 @@ sign-off's timing and IR-drop reports of the release run under ``reports/``,
 the log of the views check run again with the release run's extraction, the
 logs of the abstract check and the routing trial on the packaged LEF, this
 note and the integration notes under ``doc/``, and MANIFEST.tsv with the
-commit and each file's SHA-256. The package of ``velvetleaf_ime_1200`` also
-holds the log of the drop-in check on its packaged LEF. The packing stops if
-the sign-off report does not describe the layout, netlist and constraints at
-hand.
+commit and each file's SHA-256. Every package but that of ``velvetleaf_ime``
+also holds the log of the drop-in check on its packaged LEF, against the LEF
+of ``velvetleaf_ime`` for the grade and against the grade's release 1.2 LEF
+for an ECO. The packing stops if the sign-off report does not describe the
+layout, netlist and constraints at hand.
 
 Views
 -----
@@ -279,6 +291,12 @@ largest differences were these (in ps):
      - +1.1
      -
 
+Run r20 checked the views of both ECOs of release 1.3 in the same way, with
+the same result as their grades': every port arc within 4.5 ps, and the clock
+latency within 0.1 ps (``velvetleaf_ime_eco1``) and 0.7 ps
+(``velvetleaf_ime_1200_eco1``). ECO1 changes no port, and its paths end at
+registers inside the block.
+
 The views of run r08 were written with the router's joint-input timing on and
 failed the check at SS (setup 8.1 ps early at ``apb_psel``, hold 5.6 ps late
 at ``mc_req_ready``) and in the locked context at TT. Run r09 records the
@@ -400,6 +418,12 @@ check then fails with ``FAIL pin mc_rsp_data[200] shapes differ``. In run
 r19 the check compared 775 pins and 811 pin shapes and found no difference,
 and the routing trial on the grade's LEF gave the same channel use as on the
 released one.
+
+An ECO must fit its grade's slot in the same way, so each ECO's LEF is held to
+its grade's LEF of release 1.2 (``make ECO=eco1 check_dropin_match`` and
+``make GRADE=1200 ECO=eco1 check_dropin_match``), as one of the ECO's own
+checks. The same fault, planted in the ECO's LEF, fails it with the same
+message.
 
 Not checked
 -----------

@@ -1473,8 +1473,8 @@ own checks it has:
 
 - a frozen table against the grade's release 1.2 DEF, keeping ports, pins,
   pin order, outline, placement and clock tree. Its one exception is the lock
-  flop, the clock tree's one new sink. The fill cells of the window are not
-  counted as start cells.
+  flop, the clock tree's one new sink. Sign-off's placement item counts no
+  removed cell for the window's fill.
 - goals of its own on the cells added, moved and resized and the nets
   rerouted, set from the patch's size before its first layout: 16 cells with
   up to 8 more for repair (the two hold buffers are among them), and 38 nets
@@ -1512,8 +1512,8 @@ insertion delay, skew, port registers, IR drop, DRC and LVS, and views within
      - 39
    * - fill cells removed, added again
      - (window only)
-     - 131, 124
-     - 102, (figure from r20)
+     - 131, 122
+     - 102, 109
    * - flops in the chain that holds LOCK
      - at most 400
      - 366 (chain 14)

@@ -3,8 +3,9 @@ Layout runs
 
 Each row is one run of the flow on the full design. Setup figures are at SS with 5% OCV
 and 28 ps of uncertainty, hold figures at FF. Figures before routing are the flow's own
-estimates; r06, r07, r10, r12, r14, r15, r16, r18 and r19 are sign-off's extraction and timing. Runs r15
-and r16 and the second row of r19 are of the 1.2 GHz grade ``velvetleaf_ime_1200``, timed at 0.833 ns. Each run that decided something has a
+estimates; r06, r07, r10, r12, r14, r15, r16, r18, r19 and r20 are sign-off's extraction and timing. Runs r15
+and r16, the second row of r19 and the last two rows of r20 are of the 1.2 GHz grade ``velvetleaf_ime_1200``, timed at 0.833 ns.
+The ECO rows of r20 are ECO1 on the routed layout of the row above them. Each run that decided something has a
 record beside this table.
 
 .. list-table::
@@ -221,3 +222,43 @@ record beside this table.
      - 0
      - 7,707
      - r19_release_1_2.rst
+   * - r20
+     - 09ba7da
+     - release 1.3, one clean checkout: ``velvetleaf_ime``, whole sign-off
+     - +125.2
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 7,693
+     - r20_release_1_3.rst
+   * - r20
+     - 09ba7da + ECO1
+     - release 1.3: ``velvetleaf_ime_eco1``, whole sign-off and release run
+     - +125.2
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 7,695
+     - r20_release_1_3.rst
+   * - r20
+     - 09ba7da
+     - release 1.3: ``velvetleaf_ime_1200``, whole sign-off
+     - +77.9
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 7,707
+     - r20_release_1_3.rst
+   * - r20
+     - 09ba7da + ECO1
+     - release 1.3: ``velvetleaf_ime_1200_eco1``, whole sign-off and release run
+     - +77.1
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 7,709
+     - r20_release_1_3.rst
