@@ -195,7 +195,28 @@ arrival, and the lock flop moved the mean by 0.002 ps, enough to pick
 Hand-off
 --------
 
-@HANDOFF@
+``make handoff`` ran in the same clone after a fast-forward to the release
+commit 7900d35, which adds only documents and runs/ to 5778bd6 beside the
+hand-off packing and the installs of CI (16 min 41 s for both grades). Each
+package holds 33 files and MANIFEST.tsv, whose head reads
+``# commit 7900d358..., work tree clean`` and
+``# sign-off build/eco1/signoff_release: PASS release, of this layout, netlist
+and constraints`` (``build/velvetleaf_ime_1200/eco1/signoff_release`` for the
+grade).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - package
+     - checks run again on the packaged files
+   * - ``build/eco1/handoff/velvetleaf_ime_eco1/``
+     - views match 0 failed (with the release run's extraction), abstract match
+       0 failed, top trial 0 failed, drop-in match 0 failed (775 pins, 811
+       shapes)
+   * - ``build/velvetleaf_ime_1200/eco1/handoff/velvetleaf_ime_1200_eco1/``
+     - the same, with ``create_clock -name clk -period 833.000`` in its
+       resolved ``func`` constraints
 
 Not checked
 -----------
