@@ -1498,7 +1498,7 @@ insertion delay, skew, port registers, IR drop, DRC and LVS, and views within
      - goal
      - ``velvetleaf_ime_eco1``
      - ``velvetleaf_ime_1200_eco1``
-   * - cells added
+   * - cells added (r20)
      - at most 24
      - 18
      - 18
@@ -1518,10 +1518,10 @@ insertion delay, skew, port registers, IR drop, DRC and LVS, and views within
      - at most 400
      - 366 (chain 14)
      - 367 (chain 13)
-   * - skew at SS
+   * - skew at SS, clock script
      - at most 80 ps
-     - (figure from r20)
-     - (figure from r20)
+     - 77.0 ps, as release 1.2 (r20)
+     - 73.6 ps, as release 1.2 (r20)
 
 Lock tests
 ~~~~~~~~~~
