@@ -3,7 +3,7 @@ switch $hook_point {
     # a route that leaves markers is still extracted, for the reports
     lappend extract_options -allow_connection_faults
   }
-  eco1_routed {
+  eco1_routed - spares_routed - eco2_routed {
     # markers that the ECO's route left are mended in place
     finish_route
   }
