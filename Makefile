@@ -63,6 +63,7 @@ early: $(PNR_DIR)/5_place.def
 # step counts, and any miss fails the run
 CI_GRADES := $(TOP) $(TOP)_1200
 CI_STEPS := function synth equiv-synth place equiv-layout early check_floorplan
+CI_ECOS := eco1
 ci:
 	@passed=0; failed=0; missed=""; \
 	echo "== model-test"; \
@@ -74,7 +75,7 @@ ci:
 	    if $(MAKE) --no-print-directory $$setting $$step; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); missed="$$missed $$grade:$$step"; fi; \
 	  done; \
-	  for eco in $(ECOS); do \
+	  for eco in $(CI_ECOS); do \
 	    echo "== $${grade}_$$eco eco-function"; \
 	    if $(MAKE) --no-print-directory $$setting ECO=$$eco eco-function; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); missed="$$missed $${grade}_$$eco:eco-function"; fi; \
@@ -102,9 +103,9 @@ signoff_config: gds views final_picture signoff/$(CONFIG).power.toml $(if $(GRAD
 	$(MAKE) --no-print-directory own-checks $(if $(ECO),,check_floorplan) || status=1; \
 	exit $$status
 
-# The release: each grade's layout, then its ECO, one after the other. GRADE= or GRADE=1200 picks
-# one grade, and ECO= or ECO=eco1 one of its configurations.
-ECOS := eco1
+# The release: each grade's layout, then its ECO1 and spare layouts, one after the other. GRADE= or
+# GRADE=1200 picks one grade, and ECO=, ECO=eco1 or ECO=spares one of its configurations.
+ECOS := eco1 spares
 SIGNOFF_GRADES := $(if $(filter file,$(origin GRADE)),- 1200,$(or $(GRADE),-))
 SIGNOFF_ECOS := $(if $(filter file,$(origin ECO)),- $(ECOS),$(or $(ECO),-))
 signoff:

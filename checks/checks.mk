@@ -9,6 +9,11 @@ ifneq ($(GRADE)$(ECO),)
 OWN_CHECKS += check_dropin_match
 endif
 
+# the spare clusters and the taped-out base layers, in every layout from the spare cells on
+ifneq ($(filter spares eco2,$(ECO)),)
+OWN_CHECKS += check_spare_cells check_base_layers
+endif
+
 # Each check judges the final layout or netlist, or the latest stage until the flow has made
 # one, and prints which it read. A layout or netlist can be named instead.
 CLOCK_DEF ?=
@@ -64,6 +69,19 @@ check_dropin_match:
 	@python3 checks/dropin_match.py --lef $(DROPIN_LEF) --reference $(DROPIN_REFERENCE) \
 	  > $(CHECKS_DIR)/dropin_match/run.log 2>&1; status=$$?; \
 	cat $(CHECKS_DIR)/dropin_match/run.log; exit $$status
+
+# Count and mix of the clusters, the 15 um reach from every placed cell (but in the grade's
+# waived boxes), unused inputs on their cluster's tie net and outputs open, and no spare pin on a
+# clock net or scan chain. A cluster count can be required.
+SPARE_MIN_CLUSTERS ?=
+.PHONY: check_spare_cells
+check_spare_cells:
+	@mkdir -p $(CHECKS_DIR)/spare_cells
+	@python3 checks/spare_cells.py --def $(PNR_DIR)/6_final.def --lef $(KIT_LEFS) \
+	  --waivers eco/spares/reach_waivers.txt --config $(GRADE_CONFIG)_spares \
+	  $(if $(SPARE_MIN_CLUSTERS),--min-clusters $(SPARE_MIN_CLUSTERS)) \
+	  > $(CHECKS_DIR)/spare_cells/run.log 2>&1; status=$$?; \
+	cat $(CHECKS_DIR)/spare_cells/run.log; exit $$status
 
 # SLVT share of the instances
 check_slvt_share:
