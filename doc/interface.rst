@@ -361,18 +361,18 @@ and ignore writes.
        both bits 0 has no effect.
    * - 0x028
      - STATUS
-     - read only
+     - read only, writes fail
      - 0
      - bit 0 is 1 while a commit or invalidate is scheduled and not yet
        written
    * - 0x02C
      - VALID_LO
-     - read only
+     - read only, writes fail
      - 0
      - slot-valid flags 31 to 0, flag i in bit i
    * - 0x030
      - VALID_HI
-     - read only
+     - read only, writes fail
      - 0
      - slot-valid flags 63 to 32, flag 32 + i in bit i
    * - 0x034
@@ -430,6 +430,26 @@ in the map, so every access to it completes with ``apb_pslverr`` = 1. Every
 offset other than 0x034 reads as in release 1.2. The change is described in
 the Velvetleaf-IME specification, section ECO1: key-table lock.
 
+Read-only registers
+~~~~~~~~~~~~~~~~~~~
+
+A write to STATUS (0x028), VALID_LO (0x02C) or VALID_HI (0x030) completes
+with ``apb_pslverr`` = 1 and has no effect. It sets or clears no slot-valid
+flag, leaves STATUS bit 0 as it was, schedules no commit or invalidate and
+does not touch traffic. The write data does not matter, and the outcome is
+the same with LOCK set or clear and with or without traffic. Reads of these
+offsets are unchanged.
+
+The error is decided on the core side and joins the registered error that
+crosses with the acknowledge, so the access takes as many ``apb_clk`` cycles
+as any other write and completes within the same 12 cycles.
+
+The rule is part of release 1.4 (ECO2) of both speed grades. In release 1.3
+and earlier such a write is ignored and completes without an error. Every
+other offset, LOCK and the reset rules behave as in release 1.3. The change
+is described in the Velvetleaf-IME specification, section ECO2: read-only
+registers refuse writes.
+
 Errors
 ~~~~~~
 
@@ -440,11 +460,11 @@ these cases:
   zero,
 - the APB side sees the core in reset. The access then completes in the first
   cycle of its access phase,
-- it is a write to KEY0 to KEY7, SLOT or COMMIT while LOCK is set.
+- it is a write to KEY0 to KEY7, SLOT or COMMIT while LOCK is set,
+- it is a write to STATUS, VALID_LO or VALID_HI (release 1.4).
 
-A read of KEY0 to KEY7 or COMMIT returns 0 without an error. A write to
-STATUS, VALID_LO or VALID_HI is ignored and completes without an error. The
-lock changes neither. A write of 0 to LOCK, or of 1 while LOCK is set,
+A read of KEY0 to KEY7 or COMMIT returns 0 without an error, and the lock
+does not change that. A write of 0 to LOCK, or of 1 while LOCK is set,
 completes without an error.
 
 Where requests meet
@@ -525,6 +545,25 @@ north pins.
        leave LOCK set or clear (see Resets, APB reset alone). A write to
        KEY0 to KEY7, SLOT or COMMIT that the reset abandons while LOCK is set
        has no effect.
+   * - write to STATUS, VALID_LO or VALID_HI in mid-traffic
+     - The write fails and has no effect. It does not lower
+       ``fab_req_ready``, and requests before and after it, and lines in
+       flight, read the slots and flags as committed.
+   * - write to STATUS, VALID_LO or VALID_HI against a commit or invalidate
+     - No commit or invalidate is pending when the write starts, because a
+       COMMIT access completes after its slot has been written. The write
+       fails and changes no slot-valid flag and no STATUS bit, and the next
+       COMMIT is decided and written as before. A COMMIT that an APB reset
+       abandons is written, if the core took it, well before the core takes
+       the write.
+   * - write to STATUS, VALID_LO or VALID_HI against a core reset
+     - The write fails and has no effect, whether it is in flight when
+       ``rst_n`` falls or starts while the core is in reset. The core takes
+       it either before the reset, and refuses it, or not at all, and the APB
+       side completes it with an error while it sees the core in reset.
+   * - write to STATUS, VALID_LO or VALID_HI against an APB reset
+     - The reset abandons the write, which has no effect whether or not the
+       core took it. Issued again after the reset, it fails as usual.
 
 Resets
 ------
@@ -595,6 +634,12 @@ access in flight when ``rst_n`` falls, or whose setup phase ends inside either
 window, either completes normally or fails. Either way it completes, and any
 effect that it had before the reset is cleared by the reset.
 
+In release 1.4 a write to STATUS, VALID_LO or VALID_HI fails in every one of
+these cases. As the first access after a core reset it completes with an
+error, at once while the APB side still sees the core in reset and through
+the crossing once it sees the core out of reset, and it has no effect either
+way.
+
 APB reset alone
 ~~~~~~~~~~~~~~~
 
@@ -609,9 +654,11 @@ After the reset, the next access begins with its setup phase, as APB
 requires. With the core out of reset, an access whose setup phase ends at the
 first edge out of reset or later is served normally. A write that was abandoned and is then issued again
 takes effect once more, which changes nothing, since a repeated register
-write sets the same value. After an APB reset during a write to LOCK, LOCK
-can be set or clear, so firmware reads LOCK back, or writes 1 again, which
-never fails outside a core reset.
+write sets the same value. In release 1.4 a write to STATUS, VALID_LO or
+VALID_HI as the first access after an APB reset completes with an error and
+has no effect, as at any other time. After an APB reset during a write to
+LOCK, LOCK can be set or clear, so firmware reads LOCK back, or writes 1
+again, which never fails outside a core reset.
 
 Both resets
 ~~~~~~~~~~~
