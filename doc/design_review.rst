@@ -10,6 +10,9 @@ the tag state was written and R13 at the trial placement. G1 to G3 came from
 a review of the speed grade ``velvetleaf_ime_1200`` (``clk`` at 0.833 ns).
 E1 to E6 came from a review of ECO1, the key-table lock of release 1.3,
 against the requirements and the plan with its section ECO1: key-table lock.
+S1 to S3 came from a review of release 1.4, the spare cells and ECO2, against
+the requirements and the plan with its sections Spare cells and ECO2:
+read-only registers refuse writes.
 
 .. list-table::
    :header-rows: 1
@@ -287,6 +290,55 @@ against the requirements and the plan with its section ECO1: key-table lock.
      - One ``make signoff`` builds and signs off both grades, each base
        layout before its ECO. ``GRADE`` selects one grade for partial runs.
      - the release run of 1.3 from a clean checkout (r20)
+   * - S1
+     - ECO2's frozen table kept ``base_layers`` against the spare DEF that
+       the same clean build had just made, and nothing held that DEF to the
+       one taped out. An edit to ECO1's patch or script or to the spare
+       script, or a tool update that moves one fill cell, gives another spare
+       layout. ECO2's frozen check passes against it, and the handed-off GDS
+       has base layers that differ from the masks already made.
+     - serious
+     - Once each grade's spare layout was signed off, the SHA-256 of its DEF
+       was committed. ``make`` holds a rebuilt spare DEF to it right after
+       the spare stage, deleting the spare database if they differ, and again
+       before ECO2 reads it. The project's check ``check_base_layers``
+       repeats it in the sign-off of the spare and ECO2 configurations. The
+       ECO1 and spare stages are frozen from then on.
+     - ``check_base_layers`` in the sign-off of both grades' spare and ECO2
+       configurations (run r21), and its fault ``base_layers_fill_moved``,
+       one fill cell of the spare DEF moved one site east, on which it fails
+   * - S2
+     - Diamonds of 15 um reach (450 um2) over the 15,190 um2 of the core
+       outside the macros, with the losses at the outline and the macro
+       edges, need 56 to 67 clusters. The plan's near 550 cells is 39
+       clusters, so a goal on cells added set from it fails on the first
+       layout that meets the reach rule.
+     - minor
+     - The cluster sites are computed by query before the first layout, and
+       the goals are set from them. The count came out at 93 clusters
+       (1,395 cells) in ``velvetleaf_ime`` and 82 (1,230 cells) in
+       ``velvetleaf_ime_1200``, above the review's 55 to 70, because the rule
+       asks for a whole cluster and the pin rows and macro pin edges leave
+       many places with no room. The rule is not met in the waived boxes
+       (the full channel between the tag-state register files and the
+       key-table SRAM, and in ``velvetleaf_ime_1200`` the SRAM's pin edge),
+       which hold no free site within 15 um.
+     - the spare check's reach rule with the waived boxes and the frozen
+       goals on both spare layouts (run r21), and the fault
+       ``spare_cluster_removed``
+   * - S3
+     - The frozen check counts an added flop against ``clock_tree``. With one
+       SDFHx1 in every cluster and no exception listed, both spare
+       configurations fail their first run, although no spare flop is on a
+       clock net.
+     - minor
+     - The spare flops (``spare_*_flop``) stand under the frozen table's
+       ``except``, with the reason that their CLK, SE, SI and D are on the
+       cluster's tie net and they are on no clock net or chain. The clock
+       script's insertion and skew on the spare layouts show that the tree
+       has not changed.
+     - the frozen check of both spare configurations and the clock script on
+       the spare layouts (run r21)
 
 Section Speed grade 1200 of the Velvetleaf-IME specification requires the
 grade to be a drop-in part, with the LEF pins of ``velvetleaf_ime`` shape for

@@ -17,11 +17,11 @@ Packages
 --------
 
 The released part of each grade is its latest layout, which is the layout of
-ECO1 (release 1.3). Each configuration is built in its own folder, and
-``make handoff`` packs each grade's ECO after its release run, which sign-off
-writes to ``signoff_release/`` in the ECO's build folder (``HANDOFF_SIGNOFF``
-names another). Every file in a package is named by its configuration, and
-every view in it (GDS, LEF, Liberty, netlist, SPEF and SDC) describes the cell
+ECO2 (release 1.4). Each configuration is built in its own folder, and
+``make handoff`` packs each grade's ECO2 layout after its release run, which
+sign-off writes to ``signoff_release/`` in the ECO's build folder
+(``HANDOFF_SIGNOFF`` names another). Every file in a package is named by its
+configuration, and every view in it (GDS, LEF, Liberty, netlist, SPEF and SDC) describes the cell
 ``velvetleaf_ime``, so the chip's netlist does not change with the grade or
 the release.
 
@@ -32,11 +32,23 @@ the release.
    * - configuration
      - command
      - package
-   * - ``velvetleaf_ime_eco1``, ``clk`` 0.941 ns, release 1.3
+   * - ``velvetleaf_ime_eco2``, ``clk`` 0.941 ns, release 1.4
      - ``make GRADE= handoff``
-     - ``build/eco1/handoff/velvetleaf_ime_eco1/``
-   * - ``velvetleaf_ime_1200_eco1``, ``clk`` 0.833 ns, release 1.3
+     - ``build/eco2/handoff/velvetleaf_ime_eco2/``
+   * - ``velvetleaf_ime_1200_eco2``, ``clk`` 0.833 ns, release 1.4
      - ``make GRADE=1200 handoff``
+     - ``build/velvetleaf_ime_1200/eco2/handoff/velvetleaf_ime_1200_eco2/``
+   * - ``velvetleaf_ime_spares``, the base layers of release 1.4
+     - ``make GRADE= ECO=spares handoff``
+     - ``build/spares/handoff/velvetleaf_ime_spares/``
+   * - ``velvetleaf_ime_1200_spares``, the base layers of release 1.4
+     - ``make GRADE=1200 ECO=spares handoff``
+     - ``build/velvetleaf_ime_1200/spares/handoff/velvetleaf_ime_1200_spares/``
+   * - ``velvetleaf_ime_eco1``, release 1.3
+     - ``make GRADE= ECO=eco1 handoff``
+     - ``build/eco1/handoff/velvetleaf_ime_eco1/``
+   * - ``velvetleaf_ime_1200_eco1``, release 1.3
+     - ``make GRADE=1200 ECO=eco1 handoff``
      - ``build/velvetleaf_ime_1200/eco1/handoff/velvetleaf_ime_1200_eco1/``
    * - ``velvetleaf_ime``, release 1.2
      - ``make GRADE= ECO= handoff``
@@ -45,7 +57,15 @@ the release.
      - ``make GRADE=1200 ECO= handoff``
      - ``build/velvetleaf_ime_1200/handoff/velvetleaf_ime_1200/``
 
-``make handoff`` alone packs both grades of release 1.3.
+``make handoff`` alone packs both grades of release 1.4.
+
+The base layers of release 1.4 are those of each grade's spare layout, whose
+GDS the spare package holds. The SHA-256 of the spare layout's DEF is
+committed, and every build of the spare layout is held to it
+(Velvetleaf-IME specification, section Spare cells, Taped-out base layers).
+The GDS of ECO2 differs from the spare layout's GDS only in its metal and
+via layers, because ECO2's frozen check keeps every cell of the spare layout,
+fill cells included, in its place and on its master.
 
 A package holds ``gds/``, ``lef/``, ``lib/`` (SS, TT and FF), ``netlist/``,
 ``spef/`` and ``sdc/`` (``func`` and ``shift``, resolved on the final layout),
@@ -56,8 +76,8 @@ note and the integration notes under ``doc/``, and MANIFEST.tsv with the
 commit and each file's SHA-256. Every package but that of ``velvetleaf_ime``
 also holds the log of the drop-in check on its packaged LEF, against the LEF
 of ``velvetleaf_ime`` for the grade and against the grade's release 1.2 LEF
-for an ECO. The packing stops if the sign-off report does not describe the
-layout, netlist and constraints at hand.
+for an ECO or a spare layout. The packing stops if the sign-off report does
+not describe the layout, netlist and constraints at hand.
 
 Views
 -----
@@ -297,6 +317,11 @@ latency within 0.1 ps (``velvetleaf_ime_eco1``) and 0.7 ps
 (``velvetleaf_ime_1200_eco1``). ECO1 changes no port, and its paths end at
 registers inside the block.
 
+The release runs of 1.4 check the views of the spare and ECO2 layouts of both
+grades in the same way. The spare cells are tied off and connect to no port,
+and ECO2's paths run from registers to the error register inside the block,
+so neither step adds a path to or from a port.
+
 The views of run r08 were written with the router's joint-input timing on and
 failed the check at SS (setup 8.1 ps early at ``apb_psel``, hold 5.6 ps late
 at ``mc_req_ready``) and in the locked context at TT. Run r09 records the
@@ -422,8 +447,9 @@ released one.
 An ECO must fit its grade's slot in the same way, so each ECO's LEF is held to
 its grade's LEF of release 1.2 (``make ECO=eco1 check_dropin_match`` and
 ``make GRADE=1200 ECO=eco1 check_dropin_match``), as one of the ECO's own
-checks. The same fault, planted in the ECO's LEF, fails it with the same
-message.
+checks. The spare and ECO2 layouts of release 1.4 are held the same way
+(``ECO=spares`` and ``ECO=eco2``). The same fault, planted in the ECO's LEF,
+fails it with the same message.
 
 Not checked
 -----------
@@ -444,3 +470,6 @@ Not checked
   its own where a chip shares the APB bus. It tried R0 only.
 * The drop-in check compares the abstracts, not the GDS of the two grades.
   Each LEF is held to its own final layout by the abstract check.
+* The base layers of ECO2 are held to the taped-out ones through the DEFs
+  (the committed SHA-256 of the spare DEF and the frozen check's base
+  layers), not by comparing the GDS files layer by layer.

@@ -41,6 +41,36 @@ APB reset during that write, it reads LOCK back or writes 1 again (interface
 specification, section APB reset alone). The ECO adds one flop to one ``clk``
 chain of each grade (section Scan).
 
+Release 1.4
+-----------
+
+In release 1.4 a write to STATUS (0x028), VALID_LO (0x02C) or VALID_HI
+(0x030) completes with ``apb_pslverr`` = 1 and has no effect, where release
+1.3 ignores it without an error (interface specification, section Read-only
+registers). This is the only change that an integrator sees. Firmware that
+writes these offsets must expect the error. The outline and pins of the LEF
+abstract, the scan chains and the timing of the views are those of release
+1.3, and the drop-in check holds each new LEF to its grade's LEF of release 1.2 pin for
+pin.
+
+Release 1.4 is made in two steps on each grade's layout of release 1.3. The
+first adds clusters of spare cells, and the base layers of this spare layout
+(``velvetleaf_ime_spares`` and ``velvetleaf_ime_1200_spares``) are the ones
+taped out. The SHA-256 of each spare layout's DEF is committed, and every
+build is held to it. The second step, ECO2, makes the change in metal alone
+from those spares. The packages of release 1.4, ``velvetleaf_ime_eco2`` and
+``velvetleaf_ime_1200_eco2``, are packed from the ECO2 layouts. Their GDS
+differs from the spare layout's GDS only in its metal and via layers,
+because the frozen check of ECO2 keeps every cell and every fill cell of the
+spare layout in its place. The cell inside every file is still ``velvetleaf_ime``.
+
+The spares stay in the block for later metal-only changes inside it. The
+released grade has 93 clusters and ``velvetleaf_ime_1200`` has 82, each of 14
+spare cells and a tie cell, named ``spare_NN_<label>`` (Velvetleaf-IME
+specification, section Spare cells). A change that the chip needs inside the
+block is made through the project, whose flow builds it from the spares and
+whose sign-off holds it to the taped-out base layers.
+
 Speed grades
 ------------
 
@@ -634,7 +664,8 @@ registers, which changes that chain's length and so its polarity. In
 ``velvetleaf_ime_eco1`` chain 14 holds 366 flops and returns its bits true.
 In ``velvetleaf_ime_1200_eco1`` chain 13 holds 367 flops and returns them
 inverted, and a full load takes 367 shift cycles. The other chains are those
-of release 1.2.
+of release 1.2. Release 1.4 keeps the chains of release 1.3, because the
+spare flops are on no chain.
 
 ``scan_en`` is held at 0 in functional operation. In ``shift`` it is timed as
 an input of both clocks at 10 ns with the tester's budget, so its edges into

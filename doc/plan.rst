@@ -11,8 +11,12 @@ is hardened flat as one ASAP7 macro, ``velvetleaf_ime``, at 1.0625 GHz, and the
 SoC places four instances side by side. A second speed grade of the same macro,
 ``velvetleaf_ime_1200``, runs at 1.2 GHz (section Speed grade 1200). Release
 1.3 adds a write lock to the key table of both grades as a functional ECO
-(section ECO1: key-table lock). The block's ports, protocols and registers
-are specified in the Velvetleaf-IME interface specification.
+(section ECO1: key-table lock). Release 1.4 adds spare cells to both grades
+in a layout whose base layers are the ones taped out (section Spare cells),
+and builds from them a metal-only ECO by which writes to the read-only
+registers fail (section ECO2: read-only registers refuse writes). The block's ports,
+protocols and registers are specified in the Velvetleaf-IME interface
+specification.
 
 Function
 --------
@@ -187,7 +191,8 @@ holds four blocks.
      - APB slave in ``apb_clk`` and the APB side of the crossing
    * - ``ime_cfg``
      - core-side registers, 256-bit key staging, slot index, commit, status
-       and slot-valid readback, and in release 1.3 the key-table lock
+       and slot-valid readback, in release 1.3 the key-table lock, and in
+       release 1.4 the error on writes to the read-only registers
    * - ``ime_sram_tag``, ``ime_sram_key``
      - wrappers of the two memory macros
    * - ``ime_clock_gate``
@@ -1434,9 +1439,11 @@ Clocking), so the extra load on the chosen leaf must not widen it.
 Sign-off
 ~~~~~~~~
 
-One ``make signoff`` builds and signs off four configurations, each grade's
-base layout before its ECO. ``GRADE`` selects one grade for partial runs and
-``ECO`` one configuration of it.
+In release 1.3 one ``make signoff`` built and signed off four
+configurations, each grade's base layout before its ECO. Release 1.4 adds
+the spare and ECO2 configurations of each grade (section ECO2: read-only
+registers refuse writes, Sign-off). ``GRADE`` selects one grade for partial
+runs and ``ECO`` one configuration of it.
 
 .. list-table::
    :header-rows: 1
@@ -1462,9 +1469,9 @@ base layout before its ECO. ``GRADE`` selects one grade for partial runs and
      - ECO1 on the base layout
      - 1.3
 
-Release 1.2 consists of the base layouts and release 1.3 of the ECO
-layouts. After ECO1 the released part is the ECO's layout in each grade, and
-the hand-off packages are packed from the ECO's database.
+Release 1.2 consists of the base layouts and release 1.3 of the ECO1
+layouts. In release 1.3 the released part was the ECO1 layout of each grade,
+and the hand-off packages were packed from its database.
 
 Each ECO configuration includes its grade's locked limits unchanged, with the
 grade's modes, macros, crossings and inserted ports, and reads the ECO's
@@ -1547,3 +1554,544 @@ staging too. The equivalence checks cover that part of the change.
 
 The scan flush covers the chain that holds the new flop, and hold in
 ``shift`` at FF covers its hop from the chain's previous flop.
+
+Spare cells
+-----------
+
+Release 1.4 adds clusters of spare cells to the ECO1 layout of both speed
+grades. The base layers of this spare layout are the ones taped out, so every
+later change of the block is made in metal alone from the spares. The spares
+have no function until such a change connects them, and the layout keeps
+every start cell in its place and on its master.
+
+Clusters
+~~~~~~~~
+
+Each cluster holds 14 spare cells and one tie cell, all LVT. The clusters are
+numbered ``spare_NN`` from 00, and each cell is named ``spare_NN_<label>`` so
+that a change finds it by query.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - label
+     - cell
+     - tied inputs
+   * - ``inv0``, ``inv1``
+     - ``INVx2_ASAP7_75t_L``
+     - A
+   * - ``nand0``, ``nand1``
+     - ``NAND2x1_ASAP7_75t_L``
+     - A, B
+   * - ``nor0``, ``nor1``
+     - ``NOR2x1_ASAP7_75t_L``
+     - A, B
+   * - ``and``
+     - ``AND2x2_ASAP7_75t_L``
+     - A, B
+   * - ``or``
+     - ``OR2x2_ASAP7_75t_L``
+     - A, B
+   * - ``aoi22``
+     - ``AOI22x1_ASAP7_75t_L``
+     - A1, A2, B1, B2
+   * - ``oai22``
+     - ``OAI22x1_ASAP7_75t_L``
+     - A1, A2, B1, B2
+   * - ``xor``
+     - ``XOR2x1_ASAP7_75t_L``
+     - A, B
+   * - ``buf``
+     - ``BUFx4_ASAP7_75t_L``
+     - A
+   * - ``hold``
+     - ``HB1xp67_ASAP7_75t_L`` (hold buffer)
+     - A
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_L``
+     - D, SI, SE, CLK
+   * - ``tie``
+     - ``TIELOx1_ASAP7_75t_L``
+     - drives ``spare_NN_low``
+
+Every spare input is on the cluster's tie net ``spare_NN_low``, 30 inputs in
+all, and every spare output is open. The Liberty view of ``TIELOx1`` sets no
+capacitance limit on its output, and neither the Liberty views nor the
+constraints set a fanout limit, so one tie cell a cluster is within the
+electrical limits, and sign-off's electrical check passes on the spare
+layouts.
+
+The spare flops are on no clock net and no scan chain, so the chains and the
+clock tree are those of release 1.3. The frozen check counts an added flop
+against the clock tree, so the spare flops (``spare_*_flop``) stand under its
+``except`` with that reason, and nothing else does.
+
+Reach rule
+~~~~~~~~~~
+
+Every placed standard cell has a whole cluster within 15 um (Manhattan).
+Fill, decap and tap cells are not counted. The distance is measured from the
+cell's centre to the centre of each cell of the cluster, so the cluster's
+farthest cell counts.
+
+The cluster sites of each grade were computed by query on its ECO1 database
+before the first spare layout, in these steps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - step
+     - work
+   * - cells
+     - the centres of the placed standard cells, in bins of 0.5 um
+   * - points
+     - the points of a 1 um grid where a cluster fits. Its cells, widest
+       first, take the free sites nearest the point in the smallest window of
+       4 to 8 um whose fill would be removed. Each point has its spread, the
+       distance of the farthest cell centre from the point.
+   * - squares
+     - the 15 um diamonds are squares in u = x + y and v = x - y. The bins are
+       grouped in squares of 25 um in u and v, sized for a planned spread of
+       2 um, at the grid offset that needs the fewest squares.
+   * - sites
+     - in each square, the feasible point whose farthest bin plus spread is
+       least
+   * - gaps
+     - bins that no site reaches get more sites, each at the feasible point
+       that reaches most of them, with its window apart from the others where
+       possible
+   * - pruning
+     - a site that no bin needs is dropped
+   * - no room
+     - bins with no feasible point within reach get the cluster that comes
+       nearest to them
+
+The script and the spare check then measure the placed layout exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``velvetleaf_ime``
+     - ``velvetleaf_ime_1200``
+   * - clusters
+     - 93
+     - 82
+   * - spare cells and tie cells
+     - 1,302 and 93 (1,395)
+     - 1,148 and 82 (1,230)
+   * - fill cells removed from the windows
+     - 4,772
+     - 4,167
+   * - cells with no whole cluster within 15 um
+     - 125
+     - 123
+
+The 1,395 cells of ``velvetleaf_ime`` are 2.5% of its 55,521 placed
+instances. The design review expected 55 to 70 clusters. The count is higher
+because the rule asks for a whole cluster, whose cells spread 1 to 5 um about
+its site, because the dense pin rows and the macros' pin edges leave many
+points with no room for a cluster, and because reach is lost at the outline
+and around the seven macros.
+
+The rule is not met in two places, where no free site lies within 15 um of
+the cells. The channel between the tag-state register files (tops at
+y = 40.7 um) and the key-table SRAM (bottom at y = 46.2 um) is full of cells.
+In ``velvetleaf_ime_1200`` the key-table SRAM's pin edge is also lined with
+cells. The cells there get the nearest whole cluster that fits, up to
+19.57 um away. Each such place is waived as a box, with its limit and reason,
+in ``eco/spares/reach_waivers.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - box (um)
+     - cells
+     - farthest whole cluster
+     - limit
+   * - ``velvetleaf_ime_spares``
+     - x 79 to 112, y 42.5 to 44.5
+     - 125
+     - 19.57 um
+     - 20.0 um
+   * - ``velvetleaf_ime_1200_spares``
+     - x 79 to 112, y 42.5 to 44.5
+     - 59
+     - 18.58 um
+     - 19.0 um
+   * - ``velvetleaf_ime_1200_spares``
+     - x 97.5 to 101.9, y 68 to 73
+     - 64
+     - 16.74 um
+     - 17.0 um
+
+A later change to a cell in these boxes takes its spares from farther away
+and has longer wires.
+
+Layout
+~~~~~~
+
+The script ``eco/spares/layout.tcl`` works on each grade's routed ECO1
+database and finds every object by query.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - step
+     - work
+   * - sites
+     - the cluster sites, computed as above
+   * - placement
+     - for each cluster the fill inside its window is removed, and its cells
+       take their sites. No start cell moves or changes its master.
+   * - connection
+     - one tie net a cluster, with every spare input on it, and the new
+       cells on the supplies
+   * - routing
+     - an incremental global route, then the detailed route. Only the tie
+       nets are new, and no other net changes.
+   * - finish
+     - filler placement, which fills only the emptied windows, then the
+       grade's extraction, GDS and views, and the exact reach of the placed
+       clusters
+
+Measured with the router's extraction, setup, hold and insertion delay on
+the spare layouts equal those of the ECO1 layouts measured the same way. The
+skew at SS of ``velvetleaf_ime`` moves from 76.7 to 76.5 ps, a change that
+comes from the router's extraction of the new tie wires beside clock wires.
+
+Spare check
+~~~~~~~~~~~
+
+The project's spare check (``checks/spare_cells.py``, ``make
+check_spare_cells``) reads the final layout. ``make signoff`` runs it on the
+spare and ECO2 layouts of both grades. It fails on any of these:
+
+- a cluster whose count or mix of cells differs, or a gap in the numbering,
+- a cell beyond 15 um of every whole cluster outside a waived box, a cell in
+  a box beyond the box's limit, or a box that holds no such cell,
+- an unused spare input that is not on its cluster's tie net, or a tie net
+  driven by anything but its tie cell,
+- an unused spare output on a net,
+- a spare pin on a clock net or a scan chain,
+- a layout that is missing or cannot be read.
+
+It lists the spares that a change has used. The check was seen to fail on a
+layout with one cluster taken out (fault ``spare_cluster_removed``, "spare_55
+is missing from the numbering"), a tie input moved to another net, an output
+connected, a flop's clock on ``clk``, a flop's SI on a chain net, a wrong
+master, and a missing or unreadable DEF.
+
+Taped-out base layers
+~~~~~~~~~~~~~~~~~~~~~
+
+Once each grade's spare layout was signed off, the SHA-256 of its DEF was
+committed in ``eco/spares/base_layers.sha256``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - SHA-256 of the spare DEF
+   * - ``velvetleaf_ime_spares``
+     - 36fc1b7e...c2ac6b6
+   * - ``velvetleaf_ime_1200_spares``
+     - 7bf8b034...de071be8
+
+``make`` holds a rebuilt spare DEF to this SHA-256 right after the spare
+stage, and deletes the spare database if they differ. It checks again before
+ECO2 reads the database, and the project's own check ``check_base_layers``
+repeats it in the sign-off of the spare and ECO2 configurations. Its fault
+(``base_layers_fill_moved``) moves one fill cell of the spare DEF one site
+east, and the check then fails with "not the taped-out". From then on the
+ECO1 and spare stages are frozen, as the release 1.2 flow is.
+
+Configurations
+~~~~~~~~~~~~~~
+
+The spare configurations, ``velvetleaf_ime_spares`` and
+``velvetleaf_ime_1200_spares``, include the grade's locked limits unchanged
+and read the RTL and testbench with ECO1's patches, applied by the same rule
+in their own build folders (``build/spares/src/`` and
+``build/velvetleaf_ime_1200/spares/src/``). Beyond the grade's own checks
+each has:
+
+- a frozen table against the grade's ECO1 DEF, keeping ports, pins, pin
+  order, outline, placement and clock tree, except ``spare_*_flop``,
+- goals on the cells added, moved and resized and the nets rerouted, set
+  from the planned clusters before the first layout,
+- the spare check and the base-layer check,
+- the drop-in check of its LEF against the grade's release 1.2 LEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``velvetleaf_ime_spares``
+     - ``velvetleaf_ime_1200_spares``
+   * - cells added
+     - at most 1,395 (93 clusters of 15)
+     - at most 1,230 (82 clusters of 15)
+   * - start cells moved, resized
+     - none
+     - none
+   * - nets rerouted
+     - at most 186
+     - at most 164
+
+The ceiling on nets rerouted allows one new tie net a cluster and as many
+again for neighbours that the router may move. In ``velvetleaf_ime`` the
+router moved 87 neighbours (180 nets rerouted). In ``velvetleaf_ime_1200`` it
+moved 140, mostly M2 wires beside the south pin row that gave up their track
+to a spare input, so that layout misses its goal with 222 nets (run r21) and
+stays open. The goal on cells added of
+``velvetleaf_ime`` was first set at 1,365 from a plan of 91 clusters. The
+script of that plan stopped in its placement before it wrote any layout,
+because two clusters' windows overlapped and the second found no room. The
+corrected script plans 93 clusters, and the goal was set again from that plan
+before its first layout was written.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A spare is free while every input is on its cluster's tie net and every
+output is open. A metal-only change moves the inputs of the spares that it
+uses off the tie net onto its signals, connects their outputs to the loads
+that change, and routes only the nets that it touches. It adds, removes,
+moves or resizes no cell and changes no fill. The frozen check of its
+configuration keeps ``base_layers`` against the grade's spare DEF (the same
+cells in the same places, fill too).
+
+ECO2: read-only registers refuse writes
+---------------------------------------
+
+Release 1.4 makes a write to STATUS (0x028), VALID_LO (0x02C) or VALID_HI
+(0x030) complete with ``apb_pslverr`` = 1 and no effect. In release 1.3 such
+a write is ignored and completes without an error. The change is a
+metal-only ECO on the spare layout of each grade, built from spare cells
+alone. Its outcomes are specified in the interface specification, sections
+Read-only registers and Where requests meet.
+
+Change
+~~~~~~
+
+The change is confined to ``ime_cfg``. A signal ``read_only`` is set for the
+three offsets and stands for them in the mapped set, and the registered
+core-side error gains a term for a write to them::
+
+    cross_slverr <= ~mapped | (access_write & (blocked | read_only));
+
+The term joins the register that ECO1's term joined, so the error crosses
+with the acknowledge like every other error, and the access takes as many
+cycles as any write. ``ime_apb``, the crossings, the read data and every
+register stay as they are.
+
+Sources and build
+~~~~~~~~~~~~~~~~~
+
+The folder ``eco/eco2/`` holds three patches. ``make`` applies ECO1's
+patches and then ECO2's, each in name order and with ``patch --fuzz=0``, to
+a copy of the RTL and the testbench under the grade's build folder
+(``build/eco2/src/`` and ``build/velvetleaf_ime_1200/eco2/src/``). A patch
+that does not apply stops the build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - patch
+     - content
+   * - ``model.patch``
+     - the register map of the testbench's model, in which a write to the
+       three offsets fails
+   * - ``rtl.patch``
+     - the change in ``ime_cfg`` above
+   * - ``tb.patch``
+     - the existing lines that expected such a write to pass, and the new
+       cases
+
+The patched RTL is synthesized again (``build/eco2/synth/``) as the reference
+of the equivalence checks. ``ECO=eco2`` selects the ECO in every make target.
+
+Layout
+~~~~~~
+
+The ECO's script, ``eco/eco2/layout.tcl``, works on the grade's spare
+database and finds every object by query.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - step
+     - work
+   * - sources
+     - the address and direction registers by their RTL names (their QN
+       outputs), ECO1's nets ``u_cfg.zero_high`` (``access_addr[11:8]``
+       zero) and ``u_cfg.zero_low`` (bits 7, 6, 1 and 0 zero), and ECO1's
+       error term ``u_cfg.slverr_next`` with its one load
+   * - cluster
+     - the cluster nearest the error register (``cross_slverr``) whose nine
+       needed cells are all free
+   * - netlist
+     - the decode of 0x028, 0x02C and 0x030 with the write direction, from
+       nine spares of that cluster (table below)
+   * - routing
+     - the wires of the touched nets are removed and only those nets are
+       routed again. No cell is added, removed, moved or resized, and no
+       fill changes.
+   * - finish
+     - the grade's extraction, GDS and views, and the timing of the paths
+       through the change
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - spare
+     - inputs
+     - output
+   * - ``xor``
+     - address bits 4 and 3
+     - high when they differ
+   * - ``nor0``
+     - address bits 4 and 2 (QN)
+     - high when both are set
+   * - ``nor1``
+     - address bit 5 and the direction (QN)
+     - high for a write with bit 5 set
+   * - ``and``
+     - ``zero_high``, ``zero_low``
+     - high when bits 11 to 6, 1 and 0 are zero
+   * - ``nand0``
+     - ``and``, ``nor1``
+     - low for a write to 0x020 to 0x03C
+   * - ``inv0``
+     - ``nor0``
+     - low when bits 4 and 2 are both set
+   * - ``nand1``
+     - ``xor``, ``inv0``
+     - low when bits 4 to 2 are 010, 011 or 100
+   * - ``aoi22``
+     - ``nand0`` on A1 and A2, ``nand1`` on B1 and B2 (a two-input NOR)
+     - high for a write to 0x028, 0x02C or 0x030
+   * - ``or``
+     - ``u_cfg.slverr_next``, ``aoi22``
+     - the new error term, which takes over the load of
+       ``u_cfg.slverr_next``
+
+The change adds 9 nets and touches 18: the tie net, the five register nets
+and two ECO1 nets that gain loads, ``u_cfg.slverr_next``, and the nine new
+ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item, from the script with the router's extraction
+     - ``velvetleaf_ime_eco2``
+     - ``velvetleaf_ime_1200_eco2``
+   * - cluster used, distance from the error register
+     - ``spare_46``, 4.9 um
+     - ``spare_40``, 7.7 um
+   * - worst setup slack through the change, SS
+     - +297.5 ps
+     - +216.9 ps
+   * - worst hold slack through the change, FF
+     - +34.2 ps
+     - +22.9 ps
+
+Hold through the change is met with margin, so no spare hold buffer is used.
+
+Sign-off
+~~~~~~~~
+
+The ECO2 configurations, ``velvetleaf_ime_eco2`` and
+``velvetleaf_ime_1200_eco2``, include the grade's locked limits unchanged and
+read the ECO's database, the RTL with the patches of ECO1 and ECO2, its
+netlist synthesized again and the testbench copy. Beyond the grade's own
+checks each has:
+
+- a frozen table against the grade's spare DEF, keeping base layers, ports,
+  pins, pin order, outline, placement and clock tree, with no exception,
+- goals of no cell added, removed, moved or resized, and at most 36 nets
+  rerouted (the 18 that the change touches and as many again for
+  neighbours), set from the patch before its first layout,
+- equivalence of the ECO's final netlist with the patched RTL synthesized
+  again,
+- the spare check, which lists the nine spares used, and the base-layer
+  check,
+- the drop-in check of its LEF against the grade's release 1.2 LEF.
+
+On the working build the frozen check passed 7 of 7 items. The figures to
+hold are those of release 1.3: setup at SS, hold at SS and FF, insertion
+delay, skew, port registers, IR drop, DRC and LVS, and views within 5 ps.
+
+One ``make signoff`` builds and signs off eight configurations, in this order
+for each grade:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - ``clk`` in ``func``
+     - layout
+     - release
+   * - ``velvetleaf_ime``
+     - 0.941 ns
+     - base, from the frozen sources
+     - 1.2
+   * - ``velvetleaf_ime_eco1``
+     - 0.941 ns
+     - ECO1 on the base layout
+     - 1.3
+   * - ``velvetleaf_ime_spares``
+     - 0.941 ns
+     - spare cells on the ECO1 layout
+     - 1.4, the taped-out base layers
+   * - ``velvetleaf_ime_eco2``
+     - 0.941 ns
+     - ECO2 on the spare layout
+     - 1.4, released
+   * - ``velvetleaf_ime_1200``
+     - 0.833 ns
+     - base, from the frozen sources
+     - 1.2
+   * - ``velvetleaf_ime_1200_eco1``
+     - 0.833 ns
+     - ECO1 on the base layout
+     - 1.3
+   * - ``velvetleaf_ime_1200_spares``
+     - 0.833 ns
+     - spare cells on the ECO1 layout
+     - 1.4, the taped-out base layers
+   * - ``velvetleaf_ime_1200_eco2``
+     - 0.833 ns
+     - ECO2 on the spare layout
+     - 1.4, released
+
+The release runs of 1.4 judge the spare and ECO2 configurations of both
+grades. The released part of release 1.4 is the ECO2 layout of each grade,
+whose base layers equal those of its spare layout, and the hand-off packages
+are packed from it.
+
+Tests
+~~~~~
+
+The testbench copy keeps every existing run and check. Only the existing
+lines that expected a write to STATUS, VALID_LO or VALID_HI to complete
+without an error change, and they now expect the error. The sign-off command
+allows 12 runs of the bench and all 12 are in use, so the new cases run
+inside the run ``lock``:
+
+- a write to each of the three offsets, with its error and no effect on the
+  slot-valid flags, STATUS, SLOT, LOCK or traffic,
+- the same writes with LOCK clear and with LOCK set,
+- the same writes in mid-traffic,
+- such a write as the first access after a core reset and after an APB
+  reset.
+
+The run is made at the period of each grade.

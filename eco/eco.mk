@@ -86,3 +86,12 @@ check_base_layers:
 	  echo "base layers: FAIL $(SPARES_DEF) is $$actual, not the taped-out $$expected"; exit 1; \
 	fi; \
 	echo "base layers: $(SPARES_DEF) is the taped-out spare layout $$expected"
+
+# the spare clusters' sites alone, as the spare script plans them before it places anything
+ifeq ($(ECO),spares)
+.PHONY: spare_plan
+spare_plan: | grade_layout
+	@$(FLOW_ENV) ECO_START=$(ECO_START) ECO_STITCH_REPORT=$(ECO_STITCH) STAGE_HOOK=$(PNR_ECO_HOOK) SPARES_PLAN_ONLY=1 \
+	  $(PNR_RUN) $(ECO_DIR)/layout.tcl > $(BUILD)/spare_plan.log 2>&1 || { tail -20 $(BUILD)/spare_plan.log; exit 1; }
+	@grep -E '^spares:' $(BUILD)/spare_plan.log
+endif
