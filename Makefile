@@ -59,11 +59,11 @@ early: $(PNR_DIR)/5_place.def
 	signoff run signoff/$(CONFIG).toml --early $(PNR_DIR)/5_place.def --out $(CI_DIR)/early
 
 # the landing test: model, then for each grade the bench, synthesis, placement, equivalence of the
-# placed netlist, early sign-off and the floorplan targets, and the bench of the grade's ECO; each
-# step counts, and any miss fails the run
+# placed netlist, early sign-off and the floorplan targets, and the bench of the grade's ECO1 and
+# ECO2 (the spare layout runs ECO1's sources); each step counts, and any miss fails the run
 CI_GRADES := $(TOP) $(TOP)_1200
 CI_STEPS := function synth equiv-synth place equiv-layout early check_floorplan
-CI_ECOS := eco1
+CI_ECOS := eco1 eco2
 ci:
 	@passed=0; failed=0; missed=""; \
 	echo "== model-test"; \
@@ -103,9 +103,9 @@ signoff_config: gds views final_picture signoff/$(CONFIG).power.toml $(if $(GRAD
 	$(MAKE) --no-print-directory own-checks $(if $(ECO),,check_floorplan) || status=1; \
 	exit $$status
 
-# The release: each grade's layout, then its ECO1 and spare layouts, one after the other. GRADE= or
-# GRADE=1200 picks one grade, and ECO=, ECO=eco1 or ECO=spares one of its configurations.
-ECOS := eco1 spares
+# The release: each grade's layout, then its ECO1, spare and ECO2 layouts, one after the other. GRADE= or
+# GRADE=1200 picks one grade, and ECO= with eco1, spares or eco2 one of its configurations.
+ECOS := eco1 spares eco2
 SIGNOFF_GRADES := $(if $(filter file,$(origin GRADE)),- 1200,$(or $(GRADE),-))
 SIGNOFF_ECOS := $(if $(filter file,$(origin ECO)),- $(ECOS),$(or $(ECO),-))
 signoff:

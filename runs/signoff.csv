@@ -53,6 +53,24 @@ velvetleaf_ime_1200_eco1,setup_slack_ns,0.077084
 velvetleaf_ime_1200_eco1,synth_cells,39013
 velvetleaf_ime_1200_eco1,timed_endpoints,37650
 velvetleaf_ime_1200_eco1,wire_length_um,327809
+velvetleaf_ime_1200_eco2,bench_request_latency_cycles,2
+velvetleaf_ime_1200_eco2,bench_return_latency_cycles,10
+velvetleaf_ime_1200_eco2,bench_throughput_gbps,38.415
+velvetleaf_ime_1200_eco2,bench_workload_window_end_ns,8729.8
+velvetleaf_ime_1200_eco2,bench_workload_window_start_ns,5397.8
+velvetleaf_ime_1200_eco2,cell_area_um2,7846.84
+velvetleaf_ime_1200_eco2,core_area_um2,17657
+velvetleaf_ime_1200_eco2,die_area_um2,18478.1
+velvetleaf_ime_1200_eco2,excepted_endpoints,14560
+velvetleaf_ime_1200_eco2,exceptions,9
+velvetleaf_ime_1200_eco2,hold_slack_ns,0.011147
+velvetleaf_ime_1200_eco2,max_delays_ns,10.833
+velvetleaf_ime_1200_eco2,period_ns,0.833
+velvetleaf_ime_1200_eco2,power_mw,105.345
+velvetleaf_ime_1200_eco2,setup_slack_ns,0.077044
+velvetleaf_ime_1200_eco2,synth_cells,37898
+velvetleaf_ime_1200_eco2,timed_endpoints,37650
+velvetleaf_ime_1200_eco2,wire_length_um,328585
 velvetleaf_ime_1200_spares,bench_request_latency_cycles,2
 velvetleaf_ime_1200_spares,bench_return_latency_cycles,10
 velvetleaf_ime_1200_spares,bench_throughput_gbps,38.415
@@ -89,6 +107,24 @@ velvetleaf_ime_eco1,setup_slack_ns,0.125157
 velvetleaf_ime_eco1,synth_cells,37352
 velvetleaf_ime_eco1,timed_endpoints,37650
 velvetleaf_ime_eco1,wire_length_um,319879
+velvetleaf_ime_eco2,bench_request_latency_cycles,2
+velvetleaf_ime_eco2,bench_return_latency_cycles,10
+velvetleaf_ime_eco2,bench_throughput_gbps,34.006
+velvetleaf_ime_eco2,bench_workload_window_end_ns,9227.4
+velvetleaf_ime_eco2,bench_workload_window_start_ns,5463.4
+velvetleaf_ime_eco2,cell_area_um2,7851.34
+velvetleaf_ime_eco2,core_area_um2,17657
+velvetleaf_ime_eco2,die_area_um2,18478.1
+velvetleaf_ime_eco2,excepted_endpoints,14560
+velvetleaf_ime_eco2,exceptions,9
+velvetleaf_ime_eco2,hold_slack_ns,0.010945
+velvetleaf_ime_eco2,max_delays_ns,10.941
+velvetleaf_ime_eco2,period_ns,0.941
+velvetleaf_ime_eco2,power_mw,92.5022
+velvetleaf_ime_eco2,setup_slack_ns,0.125069
+velvetleaf_ime_eco2,synth_cells,37417
+velvetleaf_ime_eco2,timed_endpoints,37650
+velvetleaf_ime_eco2,wire_length_um,320797
 velvetleaf_ime_spares,bench_request_latency_cycles,2
 velvetleaf_ime_spares,bench_return_latency_cycles,10
 velvetleaf_ime_spares,bench_throughput_gbps,34.006
