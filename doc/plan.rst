@@ -2026,9 +2026,13 @@ checks each has:
   check,
 - the drop-in check of its LEF against the grade's release 1.2 LEF.
 
-On the working build the frozen check passed 7 of 7 items. The figures to
-hold are those of release 1.3: setup at SS, hold at SS and FF, insertion
-delay, skew, port registers, IR drop, DRC and LVS, and views within 5 ps.
+The figures to hold are those of release 1.3: setup at SS, hold at SS and
+FF, insertion delay, skew, port registers, IR drop, DRC and LVS, and views
+within 5 ps. On the working build both ECO2 configurations were signed off
+(run r22). The frozen check passed 7 of 7 items, with 0 cells added, removed,
+moved or resized and 18 nets rerouted in each grade, and every figure stayed
+within 1 ps of the spare layout's, the grade's setup at SS aside, which fell
+0.9 ps when the port budget's reference register changed.
 
 One ``make signoff`` builds and signs off eight configurations, in this order
 for each grade:
@@ -2081,17 +2085,31 @@ are packed from it.
 Tests
 ~~~~~
 
-The testbench copy keeps every existing run and check. Only the existing
-lines that expected a write to STATUS, VALID_LO or VALID_HI to complete
-without an error change, and they now expect the error. The sign-off command
-allows 12 runs of the bench and all 12 are in use, so the new cases run
-inside the run ``lock``:
+The testbench copy keeps every existing run and check. Only three existing
+lines change, the ones that expected a write to STATUS, VALID_LO or VALID_HI
+to complete without an error: the expected error of every access in the
+bench's register model, and the writes to the three offsets in the
+registers test and in ECO1's lock test. The sign-off command allows 12 runs
+of the bench and all 12 are in use, so the new cases run at the end of the
+run ``lock``:
 
-- a write to each of the three offsets, with its error and no effect on the
-  slot-valid flags, STATUS, SLOT, LOCK or traffic,
-- the same writes with LOCK clear and with LOCK set,
-- the same writes in mid-traffic,
-- such a write as the first access after a core reset and after an APB
-  reset.
+- as the first access after a core reset, a write to each of the three
+  offsets 0 to 5 ``apb_clk`` cycles after ``rst_n`` rises, with LOCK set
+  before every other reset, so that the APB side refuses some and the core
+  others,
+- in traffic with LOCK clear, each offset written with all ones, 0, 3, a
+  random word and the complement of the slot-valid flags, then STATUS, the
+  flags, SLOT and LOCK read back, each offset written again as the first
+  access after an APB reset, and the staged key then committed, so that
+  traffic on that slot shows the staging untouched,
+- the same writes in traffic with LOCK set,
+- as the first access after a core reset in traffic, one write to each
+  offset with LOCK set, and one after both resets together.
 
-The run is made at the period of each grade.
+The run is made at the period of each grade. A scratch copy of the RTL
+without the new term failed it at both periods (``ERROR cycle 9115: write
+028: pslverr 0`` at 0.941 ns, ``BENCH FAIL (12 errors)``), and so did four
+scratch faults: a write to one of the offsets that reached the staging,
+SLOT, a commit or LOCK. With LOCK set, a write that reached the staging could
+not be seen at the ports, since the staging then reads 0 and cannot be
+committed, so that case is checked with LOCK clear only.
