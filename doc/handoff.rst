@@ -472,4 +472,7 @@ Not checked
   Each LEF is held to its own final layout by the abstract check.
 * The base layers of ECO2 are held to the taped-out ones through the DEFs
   (the committed SHA-256 of the spare DEF and the frozen check's base
-  layers), not by comparing the GDS files layer by layer.
+  layers), not by a committed check of the GDS files. One comparison of the
+  working build's GDS files (run r22) found every cell instance of the spare
+  layout's top cell in ECO2's at the same place and orientation, and the
+  differences only in via cells and in the shapes of M2 to M6.

@@ -128,6 +128,16 @@ The grade's setup fell 0.9 ps on the same port path, as in r20: the port budget'
 reference register, nearest the mean arrival, changed with the new wires, while the
 path's delay did not.
 
+GDS of the base layers
+----------------------
+
+A one-off comparison in KLayout of each grade's spare and ECO2 GDS (top cell's
+instances with their transformations, and its shapes by layer) found every cell
+instance unchanged. The instances that differ are via cells (141 in the released
+grade, 124 in the grade: VIA12 to VIA56), and the shapes that differ lie on the layers
+of M2 to M6. No such check is committed; the base layers are held by the DEF's SHA-256
+and the frozen check.
+
 Left open
 ---------
 
