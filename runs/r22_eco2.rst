@@ -138,9 +138,61 @@ grade, 124 in the grade: VIA12 to VIA56), and the shapes that differ lie on the 
 of M2 to M6. No such check is committed; the base layers are held by the DEF's SHA-256
 and the frozen check.
 
+Release runs and hand-off
+-------------------------
+
+On the same working build, at commit d0e13a6 with a clean work tree, the four
+release runs were made one after the other with ``-j 8``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - time
+     - verdict
+   * - ``signoff run signoff/velvetleaf_ime_eco2.toml --release``
+     - 29 min 21 s
+     - ``SIGNOFF PASS velvetleaf_ime_eco2: 31 passed; not applicable: antenna, rebuilt, levels``, faults 12 of 12
+   * - ``signoff run signoff/velvetleaf_ime_1200_eco2.toml --release``
+     - 25 min 23 s
+     - ``SIGNOFF PASS velvetleaf_ime_1200_eco2: 31 passed; not applicable: antenna, rebuilt, levels``, faults 12 of 12
+   * - ``signoff run signoff/velvetleaf_ime_spares.toml --release``
+     - 23 min 18 s
+     - ``SIGNOFF PASS velvetleaf_ime_spares: 31 passed; not applicable: antenna, rebuilt, levels``, faults 12 of 12
+   * - ``signoff run signoff/velvetleaf_ime_1200_spares.toml --release``
+     - 23 min 49 s
+     - ``SIGNOFF FAIL velvetleaf_ime_1200_spares (not signed off): 30 passed; failed: goals; not applicable: antenna, rebuilt, levels``, faults 12 of 12
+   * - ``make handoff``, at commit 5282afd with a clean work tree
+     - 18 min 30 s
+     - both ECO2 packages, 33 files each with MANIFEST.tsv
+
+The faults of the release runs include the spare check's (``spare_cluster_removed``)
+and the base-layer check's (``base_layers_fill_moved``), each caught in the spare and
+the ECO2 configuration of both grades. The record check passed 20 of 20 in each. The
+grade's spare run fails on its open goal, since a release run allows nothing open:
+``fail nets_rerouted: 222 (at most 164)``.
+
+The packages are ``build/eco2/handoff/velvetleaf_ime_eco2/`` and
+``build/velvetleaf_ime_1200/eco2/handoff/velvetleaf_ime_1200_eco2/``. Each MANIFEST.tsv
+gives ``work tree clean`` and ``sign-off ...: PASS release``, and lists the open item of
+the grade's spare layout. On the packaged files the views check, the abstract check and
+the routing trial gave 0 failed, and the drop-in check of each LEF against its grade's
+release 1.2 LEF gave ``775 pins, 811 pin shapes compared`` and 0 failed. The commits
+between d0e13a6 and 5282afd change only documents and the tools' README, and the packing
+checked that the files sign-off judged are unchanged.
+
+The final DEFs of ECO2 are 722ddbd3...f35f7a4 (``velvetleaf_ime_eco2``) and
+74dd2560...b91b9e1 (``velvetleaf_ime_1200_eco2``). The base and ECO1 DEFs of the working
+build are those of r20.
+
+CI (``.ci/run`` on a clean clone of d0e13a6 with an empty home) gave ``ci missed: none``
+and ``19 passed, 0 failed`` in 19 min 31 s, while the first release run used the machine
+beside it.
+
 Left open
 ---------
 
-- The release runs of the spare and ECO2 configurations, the hand-off packages of
-  ECO2, and the clean-checkout build of all eight configurations were not made in
-  this run.
+- ``velvetleaf_ime_1200_spares`` is not signed off: its goal on nets rerouted is missed
+  (r21) and its release run fails on it.
+- The clean-checkout build of all eight configurations was not made. Every figure
+  here comes from the working build, whose base and ECO1 layouts are those of r20.
