@@ -46,12 +46,13 @@ SCAN_REPORT := $(PNR_DIR)/6_final.log
 DROPIN_REFERENCE := $(GRADE_BUILD)/pnr/views/$(TOP).lef
 
 $(PNR_STAMPS)/eco_layout.sum: $(ECO_START) $(ECO_STITCH) $(FLOW_CORNERS) flow/route_settings.tcl $(ECO_DIR)/layout.tcl \
+  $(wildcard $(ECO_DIR)/settings.tcl) \
   $(PNR_ECO_HOOK) FORCE ; $(stamp)
 $(PNR_DIR)/6_final.odb: $(PNR_STAMPS)/eco_layout.sum
 	$(if $(filter spares,$(ECO_BEFORE)),@$(MAKE) --no-print-directory GRADE=$(GRADE) ECO=spares check_base_layers)
 	@mkdir -p $(PNR_DIR) $(PNR_REPORTS)
 	@echo "$(PNR_RUN) $(ECO_DIR)/layout.tcl"
-	@$(FLOW_ENV) ECO_START=$(ECO_START) ECO_STITCH_REPORT=$(ECO_STITCH) STAGE_HOOK=$(PNR_ECO_HOOK) \
+	@$(FLOW_ENV) ECO_CONFIG=$(CONFIG) ECO_START=$(ECO_START) ECO_STITCH_REPORT=$(ECO_STITCH) STAGE_HOOK=$(PNR_ECO_HOOK) \
 	  $(PNR_RUN) $(ECO_DIR)/layout.tcl > $(PNR_DIR)/6_final.log 2>&1 || { tail -20 $(PNR_DIR)/6_final.log; exit 1; }
 	@grep -E '^$(ECO):' $(PNR_DIR)/6_final.log
 	$(if $(filter spares,$(ECO)),@$(MAKE) --no-print-directory GRADE=$(GRADE) ECO=spares check_base_layers \
@@ -91,7 +92,7 @@ check_base_layers:
 ifeq ($(ECO),spares)
 .PHONY: spare_plan
 spare_plan: | grade_layout
-	@$(FLOW_ENV) ECO_START=$(ECO_START) ECO_STITCH_REPORT=$(ECO_STITCH) STAGE_HOOK=$(PNR_ECO_HOOK) SPARES_PLAN_ONLY=1 \
+	@$(FLOW_ENV) ECO_CONFIG=$(CONFIG) ECO_START=$(ECO_START) ECO_STITCH_REPORT=$(ECO_STITCH) STAGE_HOOK=$(PNR_ECO_HOOK) SPARES_PLAN_ONLY=1 \
 	  $(PNR_RUN) $(ECO_DIR)/layout.tcl > $(BUILD)/spare_plan.log 2>&1 || { tail -20 $(BUILD)/spare_plan.log; exit 1; }
 	@grep -E '^spares:' $(BUILD)/spare_plan.log
 endif

@@ -18,6 +18,15 @@ proc spares_fail {message} {
   exit 1
 }
 
+# how each configuration packs its clusters (see the settings file)
+source eco/spares/settings.tcl
+if {![info exists ::env(ECO_CONFIG)] || ![dict exists $spare_packing $::env(ECO_CONFIG)]} {
+  spares_fail "no packing set for configuration [expr {[info exists ::env(ECO_CONFIG)] ? $::env(ECO_CONFIG) : {(none)}}] in eco/spares/settings.tcl"
+}
+set packing [dict get $spare_packing $::env(ECO_CONFIG)]
+if {$packing ni {nearest tracks}} { spares_fail "packing $packing is neither nearest nor tracks" }
+puts "spares: $::env(ECO_CONFIG) packs its clusters by $packing"
+
 # cluster mix: a name within the cluster, the cell, and the inputs that go to the tie net
 set spare_mix {
   inv0   INVx2_ASAP7_75t_L   {A}
@@ -79,6 +88,99 @@ set row_height [expr {[lindex $rows 0 1] - [lindex $rows 0 0]}]
 set bucket [expr {2 * $dbu}]
 set taken [dict create]
 set macro_boxes {}
+
+# Packing by tracks: the M2 wires and via pads of the routed nets, by M2 track and 2 um bucket. A
+# spare input over which every M2 track is taken at its x makes the router move a neighbour's wire.
+# A pad reaches 5 nm past an 18 nm pin, its M2 segment needs 9 nm more for the minimum size, and
+# the end-to-end spacing is 31 nm, so a wire within 45 nm of the pin's edge takes the track.
+set m2_busy [dict create]
+set m2_margin 45
+if {$packing eq "tracks"} {
+  set m2_layer [[$db getTech] findLayer M2]
+  set m2_track_ys [lsort -integer -unique [[$block findTrackGrid $m2_layer] getGridY]]
+  proc m2_add {x0 y0 x1 y1} {
+    global m2_busy m2_track_ys bucket
+    foreach ty $m2_track_ys {
+      if {$ty <= $y0} continue
+      if {$ty >= $y1} break
+      for {set b [expr {$x0 / $bucket}]} {$b <= $x1 / $bucket} {incr b} { dict lappend m2_busy [list $ty $b] [list $x0 $x1] }
+    }
+  }
+  set shape [odb::dbShape]
+  set shape_itr [odb::dbWireShapeItr]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $shape_itr begin $wire
+    while {[$shape_itr next $shape]} {
+      if {[$shape isVia]} {
+        set tech_via [$shape getTechVia]
+        if {$tech_via eq "NULL"} continue
+        set via_box [$tech_via getBBox]
+        set dx [expr {[$shape xMin] - [$via_box xMin]}]
+        set dy [expr {[$shape yMin] - [$via_box yMin]}]
+        foreach box [$tech_via getBoxes] {
+          if {[$box getTechLayer] ne $m2_layer} continue
+          m2_add [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]
+        }
+      } elseif {[$shape getTechLayer] eq $m2_layer} {
+        m2_add [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+      }
+    }
+  }
+  puts "spares: [dict size $m2_busy] M2 track buckets hold routed wires"
+}
+
+# the M1 shapes of the tied pins of each label, and of the tie cell's output
+set pin_boxes [dict create]
+foreach {label master inputs} [concat $spare_mix [list tie $tie_master {L}]] {
+  set boxes {}
+  foreach pin $inputs {
+    foreach mpin [[[dict get $masters $label] findMTerm $pin] getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        if {[[$geometry getTechLayer] getName] ne "M1"} continue
+        lappend boxes [list [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]]
+      }
+    }
+  }
+  dict set pin_boxes $label $boxes
+}
+
+# How much a cell at a place and orientation blocks: over each tied pin, the share of the M2 tracks
+# that routed wires take at the pin's x.
+proc blocking {label x row_y orient} {
+  global pin_boxes m2_busy m2_track_ys m2_margin bucket row_height masters
+  set cost 0.0
+  set cell_width [[dict get $masters $label] getWidth]
+  foreach box [dict get $pin_boxes $label] {
+    lassign $box bx0 by0 bx1 by1
+    if {$orient in {MX R180}} { lassign [list [expr {$row_height - $by1}] [expr {$row_height - $by0}]] by0 by1 }
+    if {$orient in {MY R180}} { lassign [list [expr {$cell_width - $bx1}] [expr {$cell_width - $bx0}]] bx0 bx1 }
+    set x0 [expr {$x + $bx0 - $m2_margin}]
+    set x1 [expr {$x + $bx1 + $m2_margin}]
+    # a via's pad, 18 nm high, must lie on the pin
+    set y0 [expr {$row_y + $by0 + 9}]
+    set y1 [expr {$row_y + $by1 - 9}]
+    set tracks 0
+    set taken 0
+    foreach ty $m2_track_ys {
+      if {$ty < $y0} continue
+      if {$ty > $y1} break
+      incr tracks
+      set busy 0
+      for {set b [expr {$x0 / $bucket}]} {$b <= $x1 / $bucket && !$busy} {incr b} {
+        if {![dict exists $m2_busy [list $ty $b]]} continue
+        foreach span [dict get $m2_busy [list $ty $b]] {
+          if {[lindex $span 1] > $x0 && [lindex $span 0] < $x1} { set busy 1; break }
+        }
+      }
+      incr taken $busy
+    }
+    if {$tracks > 0} { set cost [expr {$cost + double($taken) / $tracks}] }
+  }
+  return $cost
+}
 
 proc take {row_y x0 x1 inst} {
   global taken bucket
@@ -167,6 +269,52 @@ proc pack {sx sy half} {
     set runs [lreplace $runs $run_index $run_index [list $row_y $orient $x0 $x $step] [list $row_y $orient [expr {$x + $width}] $x1 $step]]
   }
   list $spots $spread $fill
+}
+
+# The same packing by tracks: no cell farther from the point than a cap, and each at the place and
+# orientation within the cap (the sites are symmetric in x, so a cell may be mirrored) that blocks
+# the fewest M2 tracks over its tied pins, weighed at 5 um a track against distance.
+set block_weight [expr {5.0 * $dbu}]
+proc pack_by_tracks {sx sy half cap} {
+  global order row_height block_weight
+  lassign [free_runs [list [expr {$sx - $half}] [expr {$sy - $half}] [expr {$sx + $half}] [expr {$sy + $half}]]] runs fill
+  set spots {}
+  set spread 0
+  set blocked 0.0
+  foreach item $order {
+    lassign $item label width
+    set best ""
+    set best_cost 1e18
+    set run_index 0
+    foreach run $runs {
+      lassign $run row_y orient x0 x1 step
+      set dy [expr {abs($row_y + $row_height / 2 - $sy)}]
+      set room [expr {$cap - $dy}]
+      if {$x1 - $x0 >= $width && $room >= 0} {
+        set first [expr {$x0 + $step * int(ceil(double(max($x0, $sx - $room - $width / 2) - $x0) / $step))}]
+        for {set x $first} {$x + $width <= $x1 && $x + $width / 2 - $sx <= $room} {incr x $step} {
+          set distance [expr {abs($x + $width / 2 - $sx) + $dy}]
+          if {$distance > $cap} continue
+          foreach flip [dict get {R0 {R0 MY} MX {MX R180}} $orient] {
+            set cost [expr {$distance + $block_weight * [blocking $label $x $row_y $flip]}]
+            if {$cost < $best_cost} {
+              set best_cost $cost
+              set best [list $run_index $x $distance $flip]
+            }
+          }
+        }
+      }
+      incr run_index
+    }
+    if {$best eq ""} { return {} }
+    lassign $best run_index x distance flip
+    lassign [lindex $runs $run_index] row_y orient x0 x1 step
+    lappend spots $label $row_y $flip $x
+    set spread [expr {max($spread, $distance)}]
+    set blocked [expr {$blocked + [blocking $label $x $row_y $flip]}]
+    set runs [lreplace $runs $run_index $run_index [list $row_y $orient $x0 $x $step] [list $row_y $orient [expr {$x + $width}] $x1 $step]]
+  }
+  list $spots $spread $fill $blocked
 }
 
 # placed standard cells in bins, and the instances by row
@@ -426,6 +574,33 @@ if {[info exists ::env(SPARES_PLAN_ONLY)]} {
   exit 0
 }
 
+# Packing by tracks: a site's cells may spread as far as its nearest bin that only it reaches
+# allows; a site that comes nearest to bins beyond reach keeps its planned spread.
+set caps [dict create]
+if {$packing eq "tracks"} {
+  set only_site [dict create]
+  dict for {key units} $occupied {
+    set reaching {}
+    foreach site $sites {
+      if {[reaches $site [lindex [dict get $feasible $site] 0] {*}$key]} { lappend reaching $site }
+    }
+    if {[llength $reaching] == 1} { dict lappend only_site [lindex $reaching 0] $key }
+  }
+  foreach site $sites {
+    lassign $site x y
+    set spread [lindex [dict get $feasible $site] 0]
+    set slack 1e18
+    if {$site in $nearest_sites} { set slack 0 }
+    if {[dict exists $only_site $site]} {
+      foreach key [dict get $only_site $site] {
+        lassign $key bx by
+        set slack [expr {min($slack, $reach - (abs(($bx + 0.5) * $bin - $x) + abs(($by + 0.5) * $bin - $y) + $spread + $bin))}]
+      }
+    }
+    dict set caps $site [expr {$spread + max(0, $slack)}]
+  }
+}
+
 # Each cluster takes its spots; a window that an earlier cluster took from grows until it fits.
 set spare_cells {}
 set tie_nets {}
@@ -438,6 +613,16 @@ foreach site $sites unit $cluster_units {
   while {![llength [set packed [pack $sx $sy $half]]]} {
     incr half [expr {$dbu / 2}]
     if {$half > 6 * $dbu} { spares_fail [format "no room for cluster %s near %.1f %.1f um" $name [expr {double($sx) / $dbu}] [expr {double($sy) / $dbu}]] }
+  }
+  if {$packing eq "tracks"} {
+    # the nearest packing unless one by tracks, in the same window, blocks fewer
+    set nearest_blocked 0.0
+    foreach {label row_y orient x} [lindex $packed 0] { set nearest_blocked [expr {$nearest_blocked + [blocking $label $x $row_y $orient]}] }
+    set by_tracks [pack_by_tracks $sx $sy $half [expr {max([dict get $caps $site], [lindex $packed 1])}]]
+    if {[llength $by_tracks] && [lindex $by_tracks 3] < $nearest_blocked} {
+      puts [format "spares: cluster %s blocks %.1f M2 tracks over tied pins, %.1f when packed nearest" $name [lindex $by_tracks 3] $nearest_blocked]
+      set packed [lrange $by_tracks 0 2]
+    }
   }
   lassign $packed spots spread fill
 
