@@ -19,6 +19,12 @@ CLK_PERIOD_NS := $(shell python3 -c "import json;print([c['period_ns'] for c in 
 # the kit's platform, from the environment where it is set
 export FLOW_HOME ?= /opt/orfs/flow
 
+# An ECO has no placed stages of its own, so the netlist that the layout's equivalence proof reads
+# is its final one. It is set here, ahead of the rule that depends on it.
+ifneq ($(ECO),)
+LAYOUT_NETLIST := $(BUILD)/pnr/6_final.v
+endif
+
 include tools/tools.mk
 
 RTL_FILES := $(shell python3 -c "import json;print(' '.join(json.load(open('$(DESIGN_FILE)'))['files']))")

@@ -66,11 +66,6 @@ grade_layout:
 $(ECO_START) $(ECO_STITCH) $(DROPIN_REFERENCE): | grade_layout
 endif
 
-# the ECO's final netlist against the patched RTL
-ifneq ($(ECO),)
-LAYOUT_NETLIST := $(PNR_DIR)/6_final.v
-endif
-
 # The spare layout's base layers are the taped-out ones. A rebuilt spare DEF must equal the one
 # that was signed off, whose SHA-256 is committed, or the spare stage fails and nothing after it
 # reads the layout.
