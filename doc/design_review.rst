@@ -305,9 +305,9 @@ read-only registers refuse writes.
        repeats it in the sign-off of the spare and ECO2 configurations. The
        ECO1 and spare stages are frozen from then on.
      - ``check_base_layers`` in the sign-off of both grades' spare and ECO2
-       configurations (runs r21 and r22), and its fault
+       configurations (runs r21, r22 and the clean build r23), and its fault
        ``base_layers_fill_moved``, one fill cell of the spare DEF moved one
-       site east, caught in all four release runs (run r22)
+       site east, caught in all four release runs (runs r22 and r23)
    * - S2
      - Diamonds of 15 um reach (450 um2) over the 15,190 um2 of the core
        outside the macros, with the losses at the outline and the macro
@@ -325,9 +325,10 @@ read-only registers refuse writes.
        key-table SRAM, and in ``velvetleaf_ime_1200`` the SRAM's pin edge),
        which hold no free site within 15 um.
      - the spare check's reach rule with the waived boxes and the frozen
-       goals on both spare layouts (run r21, where the grade misses its goal
-       on nets rerouted), and the fault ``spare_cluster_removed``, caught in
-       all four release runs (run r22)
+       goals on both spare layouts (run r21, where the grade's first layout
+       missed its goal on nets rerouted, and run r23, where its layout packed
+       by M2 tracks meets it), and the fault ``spare_cluster_removed``, caught
+       in all four release runs (runs r22 and r23)
    * - S3
      - The frozen check counts an added flop against ``clock_tree``. With one
        SDFHx1 in every cluster and no exception listed, both spare
@@ -340,7 +341,7 @@ read-only registers refuse writes.
        script's insertion and skew on the spare layouts show that the tree
        has not changed.
      - the frozen check of both spare configurations and the clock script on
-       the spare layouts (run r21)
+       the spare layouts (runs r21 and r23)
 
 Section Speed grade 1200 of the Velvetleaf-IME specification requires the
 grade to be a drop-in part, with the LEF pins of ``velvetleaf_ime`` shape for

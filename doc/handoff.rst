@@ -473,6 +473,7 @@ Not checked
 * The base layers of ECO2 are held to the taped-out ones through the DEFs
   (the committed SHA-256 of the spare DEF and the frozen check's base
   layers), not by a committed check of the GDS files. One comparison of the
-  working build's GDS files (run r22) found every cell instance of the spare
-  layout's top cell in ECO2's at the same place and orientation, and the
-  differences only in via cells and in the shapes of M2 to M6.
+  working build's GDS files (run r22, and run r23 for the grade's spare
+  layout packed by tracks) found every cell instance of the spare layout's
+  top cell in ECO2's at the same place and orientation, and the differences
+  only in via cells and in the shapes of M2 to M6.

@@ -1687,7 +1687,7 @@ The script and the spare check then measure the placed layout exactly.
      - 4,167
    * - cells with no whole cluster within 15 um
      - 125
-     - 123
+     - 124
 
 The 1,395 cells of ``velvetleaf_ime`` are 2.5% of its 55,521 placed
 instances. The design review expected 55 to 70 clusters. The count is higher
@@ -1719,12 +1719,12 @@ in ``eco/spares/reach_waivers.txt``.
      - 20.0 um
    * - ``velvetleaf_ime_1200_spares``
      - x 79 to 112, y 42.5 to 44.5
-     - 59
-     - 18.58 um
+     - 61
+     - 18.71 um
      - 19.0 um
    * - ``velvetleaf_ime_1200_spares``
      - x 97.5 to 101.9, y 68 to 73
-     - 64
+     - 63
      - 16.74 um
      - 17.0 um
 
@@ -1747,7 +1747,8 @@ database and finds every object by query.
      - the cluster sites, computed as above
    * - placement
      - for each cluster the fill inside its window is removed, and its cells
-       take their sites. No start cell moves or changes its master.
+       take their sites, packed as the configuration sets (see Packing
+       below). No start cell moves or changes its master.
    * - connection
      - one tie net a cluster, with every spare input on it, and the new
        cells on the supplies
@@ -1758,6 +1759,45 @@ database and finds every object by query.
      - filler placement, which fills only the emptied windows, then the
        grade's extraction, GDS and views, and the exact reach of the placed
        clusters
+
+Packing
+~~~~~~~
+
+``eco/spares/settings.tcl`` sets how each configuration packs the cells of a
+cluster into its window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - packing
+     - configuration
+     - rule
+   * - nearest
+     - ``velvetleaf_ime_spares``
+     - each cell, widest first, at the free site nearest the cluster's point
+   * - tracks
+     - ``velvetleaf_ime_1200_spares``
+     - each cell, widest first, at the place and orientation in the window
+       that leaves most of the M2 tracks over its tied pins free of routed
+       wires. Cost is the distance from the point plus 5 um times, for each
+       tied pin, the share of the M2 tracks over it that are taken. A track counts as taken where a routed M2 wire or via
+       pad lies within 45 nm of the pin's edge. That is the pad's 5 nm past
+       the pin, 9 nm more for M2's minimum size, and the 31 nm end-to-end
+       spacing. The sites are symmetric in x, so a cell may be mirrored.
+       No cell goes farther from the point than the spread that keeps every
+       bin which only this cluster reaches within 15 um. A cluster that
+       serves bins beyond reach keeps its planned spread. The tracks packing
+       is used only where it blocks fewer tracks than the nearest one.
+
+Under the nearest packing the router found a spare input under an
+existing M2 wire at many places. It then moved that wire, mostly by a
+detour over M3. In ``velvetleaf_ime_1200`` this moved 140 neighbouring nets
+beside the 82 new tie nets (222 nets rerouted, run r21). That is over the goal of 164.
+With the tracks packing it moves 75 (157 nets rerouted, run r23). The
+released grade's spare layout was signed off with the nearest packing
+(run r21, 180 nets rerouted within its goal of 186). Its base layers are
+the taped-out ones, so it keeps that packing.
 
 Measured with the router's extraction, setup, hold and insertion delay on
 the spare layouts equal those of the ECO1 layouts measured the same way. The
@@ -1790,7 +1830,10 @@ Taped-out base layers
 ~~~~~~~~~~~~~~~~~~~~~
 
 Once each grade's spare layout was signed off, the SHA-256 of its DEF was
-committed in ``eco/spares/base_layers.sha256``.
+committed in ``eco/spares/base_layers.sha256``. The grade's layout packed by
+tracks is an exception. Its SHA-256 was committed after only its frozen and
+goal items had passed on the working build, because ECO2 is laid out on it.
+Its whole sign-off then came in the clean build of run r23.
 
 .. list-table::
    :header-rows: 1
@@ -1800,7 +1843,7 @@ committed in ``eco/spares/base_layers.sha256``.
    * - ``velvetleaf_ime_spares``
      - 36fc1b7e...c2ac6b6
    * - ``velvetleaf_ime_1200_spares``
-     - 7bf8b034...de071be8
+     - 38953690...73d96957
 
 ``make`` holds a rebuilt spare DEF to this SHA-256 right after the spare
 stage, and deletes the spare database if they differ. It checks again before
@@ -1845,10 +1888,12 @@ each has:
 
 The ceiling on nets rerouted allows one new tie net a cluster and as many
 again for neighbours that the router may move. In ``velvetleaf_ime`` the
-router moved 87 neighbours (180 nets rerouted). In ``velvetleaf_ime_1200`` it
-moved 140, mostly M2 wires beside the south pin row that gave up their track
-to a spare input, so that layout misses its goal with 222 nets (run r21) and
-stays open. The goal on cells added of
+router moved 87 neighbours (180 nets rerouted). In ``velvetleaf_ime_1200`` the
+first layout, packed nearest, moved 140, mostly M2 wires beside the south pin
+row that gave up their track to a spare input. That layout missed its goal
+with 222 nets (run r21). The layout packed by tracks moves 75 (157 nets, run
+r23), and its DEF's SHA-256 replaced the first one's before ECO2 was laid out
+again on it. The goal on cells added of
 ``velvetleaf_ime`` was first set at 1,365 from a plan of 91 clusters. The
 script of that plan stopped in its placement before it wrote any layout,
 because two clusters' windows overlapped and the second found no room. The
@@ -1996,13 +2041,13 @@ ones.
      - ``velvetleaf_ime_1200_eco2``
    * - cluster used, distance from the error register
      - ``spare_46``, 4.9 um
-     - ``spare_40``, 7.7 um
+     - ``spare_40``, 9.2 um
    * - worst setup slack through the change, SS
      - +297.5 ps
-     - +216.9 ps
+     - +211.0 ps
    * - worst hold slack through the change, FF
      - +34.2 ps
-     - +22.9 ps
+     - +23.3 ps
 
 Hold through the change is met with margin, so no spare hold buffer is used.
 
@@ -2029,10 +2074,12 @@ checks each has:
 The figures to hold are those of release 1.3: setup at SS, hold at SS and
 FF, insertion delay, skew, port registers, IR drop, DRC and LVS, and views
 within 5 ps. On the working build both ECO2 configurations were signed off
-(run r22). The frozen check passed 7 of 7 items, with 0 cells added, removed,
-moved or resized and 18 nets rerouted in each grade, and every figure stayed
-within 1 ps of the spare layout's, the grade's setup at SS aside, which fell
-0.9 ps when the port budget's reference register changed.
+(run r22), and then again in the clean build of run r23, on the grade's
+spare layout packed by tracks. The frozen check passed 7 of 7 items, with 0
+cells added, removed, moved or resized and 18 nets rerouted in each grade.
+Every figure stayed within 1 ps of the spare layout's, except the grade's
+setup at SS, which changed by 0.8 ps when the port budget's reference register
+changed (r23).
 
 One ``make signoff`` builds and signs off eight configurations, in this order
 for each grade:
