@@ -3,11 +3,12 @@ Layout runs
 
 Each row is one run of the flow on the full design. Setup figures are at SS with 5% OCV
 and 28 ps of uncertainty, hold figures at FF. Figures before routing are the flow's own
-estimates; r06, r07, r10, r12, r14, r15, r16, r18, r19, r20, r21 and r22 are sign-off's extraction and timing. Runs r15
+estimates; r06, r07, r10, r12, r14, r15, r16, r18, r19, r20, r21, r22 and r23 are sign-off's extraction and timing. Runs r15
 and r16, the second row of r19 and the last two rows of r20 are of the 1.2 GHz grade ``velvetleaf_ime_1200``, timed at 0.833 ns.
 The ECO rows of r20 are ECO1 on the routed layout of the row above them, the rows of r21 the spare cells on the
-ECO1 layouts of r20, and those of r22 ECO2 on the spare layouts of r21. Each run that decided something has a
-record beside this table.
+ECO1 layouts of r20, and those of r22 ECO2 on the spare layouts of r21. The rows of r23 are the spare and
+ECO2 layouts of both grades from one clean checkout, the grade's spare layout packed by M2 tracks. Each run that
+decided something has a record beside this table.
 
 .. list-table::
    :header-rows: 1
@@ -303,3 +304,43 @@ record beside this table.
      - 0
      - 7,847
      - r22_eco2.rst
+   * - r23
+     - 09ba7da + ECO1
+     - release 1.4, one clean checkout: ``velvetleaf_ime_spares``, whole sign-off and release run
+     - +125.1
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 7,851
+     - r23_release_1_4.rst
+   * - r23
+     - 09ba7da + ECO1 + ECO2
+     - release 1.4, one clean checkout: ``velvetleaf_ime_eco2``, whole sign-off and release run
+     - +125.1
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 7,851
+     - r23_release_1_4.rst
+   * - r23
+     - 09ba7da + ECO1
+     - release 1.4, one clean checkout: ``velvetleaf_ime_1200_spares``, whole sign-off and release run
+     - +77.9
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 7,847
+     - r23_release_1_4.rst
+   * - r23
+     - 09ba7da + ECO1 + ECO2
+     - release 1.4, one clean checkout: ``velvetleaf_ime_1200_eco2``, whole sign-off and release run
+     - +77.1
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 7,847
+     - r23_release_1_4.rst
