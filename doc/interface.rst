@@ -237,16 +237,64 @@ Returns and plaintext
 ~~~~~~~~~~~~~~~~~~~~~
 
 The controller presents 256-bit return beats with a tag, ``last`` and an error
-bit. With ``LANES`` = 4, ``mc_rsp_ready`` is high in every cycle outside a
-core reset, and the block takes one beat per cycle. With ``LANES`` = 2 it is
-high in every other cycle. The controller must still wait for
-``mc_rsp_ready``.
+bit. In the four-lane parts, ``mc_rsp_ready`` is high in every cycle outside a
+core reset, and the block takes one beat per cycle. In the two-lane part it is
+high at the first edge out of a core reset and at every other edge after it,
+and the block takes one beat every two cycles. The controller must always
+wait for ``mc_rsp_ready``.
 
-Each beat that the block takes at edge n is sampled by the fabric at edge
-n + 10, with the same tag and ``last``. Plaintext beats leave in the order in
+Each beat that a four-lane part takes at edge n is sampled by the fabric at
+edge n + 10, with the same tag and ``last``. The two-lane part takes 11
+cycles, because a beat leaves with its upper half, one cycle behind its lower
+half. A beat that the controller first presents while ``mc_rsp_ready`` is low
+is taken one edge later, so it reaches the fabric 12 cycles after its first
+presentation. Plaintext beats leave in the order in
 which the return beats were taken. The plaintext channel has no ready, so the
 fabric must sample ``fab_rsp_valid`` in every cycle. It reserves a buffer for
 the line when it issues the tag.
+
+Parts
+~~~~~
+
+Three parts share these ports, registers and rules. They differ in the
+figures below, and the two-lane part also in its outline and pin positions
+(Velvetleaf-IME integration notes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``velvetleaf_ime``
+     - ``velvetleaf_ime_1200``
+     - ``velvetleaf_ime_lanes2``
+   * - ``clk``
+     - 1.0625 GHz (0.941 ns)
+     - 1.2 GHz (0.833 ns)
+     - 1.0625 GHz (0.941 ns)
+   * - lanes
+     - 4
+     - 4
+     - 2
+   * - ``mc_rsp_ready`` outside a core reset
+     - every edge
+     - every edge
+     - every other edge, from the first edge out of reset
+   * - throughput
+     - 34.0 GB/s
+     - 38.4 GB/s
+     - 17.0 GB/s
+   * - return latency
+     - 10 cycles
+     - 10 cycles
+     - 11 cycles from acceptance, at most 12 from first presentation
+   * - request latency
+     - 2 cycles
+     - 2 cycles
+     - 2 cycles
+   * - ``rst_n`` minimum
+     - 48 cycles
+     - 54 cycles
+     - 48 cycles
 
 Rules for the fabric and the controller
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -602,7 +650,8 @@ Minimum lengths
 ~~~~~~~~~~~~~~~
 
 ``rst_n`` must be held for at least 48 ``clk`` cycles in ``velvetleaf_ime``
-(``clk`` at 0.941 ns) and 54 ``clk`` cycles in ``velvetleaf_ime_1200`` (0.833 ns).
+and ``velvetleaf_ime_lanes2`` (``clk`` at 0.941 ns) and 54 ``clk`` cycles in
+``velvetleaf_ime_1200`` (0.833 ns).
 ``apb_rst_n`` must be held for at least 4 ``apb_clk`` cycles in both speed
 grades. Both clocks must run throughout. The Velvetleaf-IME specification,
 section Clocks, resets and test, derives these lengths. The

@@ -2160,3 +2160,354 @@ scratch faults: a write to one of the offsets that reached the staging,
 SLOT, a commit or LOCK. With LOCK set, a write that reached the staging could
 not be seen at the ports, since the staging then reads 0 and cannot be
 committed, so that case is checked with LOCK clear only.
+
+Derivative velvetleaf_ime_lanes2
+--------------------------------
+
+``velvetleaf_ime_lanes2`` is a new part for an SoC whose channel pairs need
+half the bandwidth. It is the released design with ``LANES`` = 2, at the
+released clock of 0.941 ns, with the function of release 1.4 (LOCK and the
+read-only registers' errors), hardened flat in an outline of its own. Its
+port names, registers and rules are those of ``velvetleaf_ime``, but its
+outline and pin positions differ, so it does not fit the four-lane slot. The
+released configurations and their layouts do not change.
+
+Two lanes
+~~~~~~~~~
+
+``mc_rsp_ready`` is high at the first edge out of a core reset and at every
+other edge after it, so the block takes one beat every two cycles. A beat's
+lower half (bits 127:0) goes to the lanes in the cycle of its acceptance.
+Its upper half (bits 255:128) is registered at the south pins
+(``u_tag_state.g_two.upper_block``) and follows one cycle later as a second
+item through the same lanes, with the key pipe's ``half`` flag beside it.
+Lane 0 therefore takes bits 63:0 and then 191:128, and lane 1 bits 127:64
+and then 255:192. At E10 the lower half's plaintext waits in
+``g_two.lower_block`` until the upper half's joins it, and the beat leaves
+with ``fab_rsp_valid`` one cycle after the lower half reached E10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``velvetleaf_ime``
+     - ``velvetleaf_ime_lanes2``
+   * - beats per cycle
+     - 1
+     - 1/2
+   * - throughput at 1.0625 GHz
+     - 34.0 GB/s
+     - 17.0 GB/s (17.003)
+   * - return latency from the beat's acceptance
+     - 10 cycles
+     - 11 cycles
+   * - return latency from first presentation
+     - 10 cycles
+     - 12 cycles at most, for a beat first presented while
+       ``mc_rsp_ready`` is low
+   * - request latency
+     - 2 cycles
+     - 2 cycles
+
+The throughput is 99.6% of the peak of a pair of x16 channels at 4266 MT/s
+(17.06 GB/s), as the four-lane part's 34.006 GB/s is of a pair at 8533 MT/s.
+Requests, the mask pipeline, the tag state, the key table, the APB slave,
+both reset lengths and both ECOs do not depend on the lane count. One set of
+key-pipe band registers serves both halves of a beat, because beats are at
+least two cycles apart.
+
+Sources and testbench
+~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's sources are built under its build folder
+(``build/velvetleaf_ime_lanes2/src/``) from the frozen RTL and testbench,
+patched in order by ECO1's and ECO2's patches and then by the derivative's
+own (``derivative/lanes2/``). Its RTL patch sets ``LANES`` = 2 as the top's
+default, since the testbench cannot override a parameter. A fault that a
+test finds in the RTL's ``LANES`` = 2 path is fixed in that patch and never
+in ``rtl/``, because the released configurations' testbench, mutants and
+proofs read ``rtl/``.
+
+Size
+~~~~
+
+The trial synthesis of the derivative's sources (run r24) by unit, from the
+synthesis cell report. Cell area excludes the seven macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - logic
+     - inverters and buffers
+     - flops
+     - clock gates
+     - area (um2)
+   * - lanes (2)
+     - 11,659
+     - 8,540
+     - 1,819
+     - 1,280
+     - 20
+     - 1,699.7
+   * - mask pipeline
+     - 6,994
+     - 3,930
+     - 1,673
+     - 1,384
+     - 7
+     - 1,050.8
+   * - key pipe
+     - 2,504
+     - 17
+     - 1,233
+     - 1,241
+     - 13
+     - 420.9
+   * - tag state
+     - 2,587
+     - 1,187
+     - 697
+     - 692
+     - 10
+     - 382.5
+   * - key table
+     - 474
+     - 202
+     - 159
+     - 112
+     - 1
+     - 64.2
+   * - request path
+     - 555
+     - 123
+     - 207
+     - 221
+     - 4
+     - 89.2
+   * - APB, configuration, reset synchronizers and top
+     - 1,169
+     - 160
+     - 563
+     - 434
+     - 11
+     - 171.7
+   * - lower-half register at E10
+     - 130
+     - 0
+     - 0
+     - 129
+     - 1
+     - 37.9
+   * - total
+     - 26,072
+     - 14,159
+     - 6,351
+     - 5,493
+     - 67
+     - 3,916.8
+
+The plan had expected about 24,700 synthesized cells, the released 37,417
+less two lanes and one key-pipe pair. The count is 26,079 with the macros,
+5.6% more. Each lane synthesizes to about 5,830 cells against 5,650 in the
+four-lane netlist, the tag state gains the upper-half register and its
+multiplexer (128 flops and 128 cells), the lower-half register adds 130, and
+the key pipe loses 1,034 cells with its second pair where the plan had
+allowed 1,400. At the released ratio of placed to synthesized cells
+(54,108 to 37,417) the derivative places about 37,700 cells before its
+spares. The design is neither padded nor cut toward either figure.
+
+The outline follows the released rule. The scan swap takes the cell area
+from 3,916.8 to 4,317.3 um2, and with the macros (3,241.5 um2) the core must
+hold 7,558.8 um2 at 53% starting utilization. On the grid of 0.27 um rows
+and 0.054 um sites, a core of 2:1 has ten sites for each row, and 313 rows
+come nearest to 53%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - value
+   * - cells after the scan swap and macros
+     - 7,558.8 um2
+   * - core (313 rows, 3,130 sites)
+     - 169.020 x 84.510 um, 52.92%
+   * - die (core inset 2.16 um east and west, 1.08 um north and south)
+     - 173.340 x 86.670 um, 15,023.4 um2
+
+Floorplan
+~~~~~~~~~
+
+The released spine stacks the key table (46.8 um tall) above the tag-state
+row (33.6 um) with the south strip and keep-outs, about 89 um, so it does not
+fit a core 84.5 um tall. The derivative's floorplan is designed again from
+its data flow, by the same query-based scripts with settings of its own
+(``derivative/lanes2/floorplan_settings.tcl``).
+
+With one lane pair there is one copy of the key-pipe bands. The two lane
+columns stand side by side in the east with the band column between them, so
+each band reaches both lanes over the same short distance. The spine with
+the seven macros, the mask pipeline, the tag state, the request path and
+``ime_cfg`` lies west of the lanes, next to the APB pins. Data flows from
+south to north in each lane column as in the released part.
+
+::
+
+    north:  req in, rsp control         | lane 0 rsp |  | bands | lane 1 rsp
+           +---------+--------------------+------------+--+-------+------------+
+           | key     |  mask pipeline  |  |            |  |       |            |
+    west   | table   |  cfg            |  |  lane 0    |  | key   |  lane 1    |  east
+    APB    +---------+--------------------|  E10 top   |  | pipe  |            |  scan
+    pins   | APB     | k0 | mask | k1     |            |  | bands |            |  pins
+           |         | tag state          |  E1 low    |  |       |            |
+           +---------+--------------------+------------+--+-------+------------+
+    south:  req out, clk, rst_n           | lane 0 rsp |  | bands | lane 1 rsp
+
+Each column is as wide as its own cells need at 53% after the scan swap.
+Lane l's column also holds bits 64l to 64l+63 of the two half-beat
+registers, the upper half at the south pins and the lower half at the north
+pins, because each bit meets only its own lane. The band column also holds
+the clock gates of both half-beat registers and the tag state's half-beat
+controls (``valid_e1`` and ``upper_e1_q`` to ``upper_e3_q``), which select
+between the halves in both lanes. In the first layout these stood in the
+spine, up to 112 um from the lane registers that they drive, and the gates'
+branches of the clock tree started 95 um from their registers (run r24).
+
+The tree builder places no buffer inside a region, so the lanes' leaf
+buffers need free rows next to them. A channel of 18 sites (0.972 um) between
+lane 0 and the band column, and a strip of 4 um between the mask pipeline's
+region and lane 0, stay free of regions. Without them the first layout's
+leaf buffers stood in the spine's south channels, its tree had 163 ps of
+skew and 159 ps of slew at a register, and global routing failed in those
+channels under 1,120 hold buffers (run r24).
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - x (um)
+     - sites
+     - cells after the scan swap
+     - utilization
+   * - spine
+     - 2.160 to 123.768
+     - 2,252
+     - 
+     - 
+   * - lane 0
+     - 123.768 to 144.774
+     - 389
+     - 941.8 um2
+     - 53.05%
+   * - clock channel
+     - 144.774 to 145.746
+     - 18
+     - 
+     - 
+   * - key-pipe bands
+     - 145.746 to 150.066
+     - 80
+     - 194.9 um2
+     - 53.39%
+   * - lane 1
+     - 150.066 to 171.180
+     - 391
+     - 944.6 um2
+     - 52.93%
+
+The core spans y 1.080 to 85.590. The tag-state row stands at the south of
+the spine against lane 0, with the released pair arrangement: k0, mask and
+k1 from west to east, bank 0 in MY with its pins east and bank 1 in R0 with
+its pins west, 8 um channels inside the pairs and 4 um between them. Its
+read data, at the macros' bottom edge, thus meets the E3 registers, the
+bands and the lanes' E4 stages over the shortest distance. Its east
+keep-out ends at lane 0's column. The key table stands in the north-west
+corner, mirrored (MY) so that its pins face east into the mask pipeline,
+with address and controls at the top next to the north request registers.
+Its keep-out stays 0.172 um clear of the tag-state row's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - x
+     - y
+     - orientation
+   * - k0, bank 0
+     - 39.582 to 47.942
+     - 7.104 to 40.704
+     - MY
+   * - k0, bank 1
+     - 55.942 to 64.302
+     - 7.104 to 40.704
+     - R0
+   * - mask, bank 0
+     - 68.302 to 76.662
+     - 7.104 to 40.704
+     - MY
+   * - mask, bank 1
+     - 84.662 to 93.022
+     - 7.104 to 40.704
+     - R0
+   * - k1, bank 0
+     - 97.022 to 105.382
+     - 7.104 to 40.704
+     - MY
+   * - k1, bank 1
+     - 113.382 to 121.742
+     - 7.104 to 40.704
+     - R0
+   * - key table
+     - 2.160 to 35.410
+     - 36.768 to 83.568
+     - MY
+
+The mask pipeline and ``ime_cfg`` are held to the spine above the tag-state
+row and east of the key table (x 37.410 to 119.768, y 42.704 to 85.590). The
+tag state, the request path, the key table's logic, the rest of the key pipe
+and the APB slave are not held to a region. The APB slave is placed below the
+key table, beside its pins. Each macro has the released 2 um keep-out, and
+the clock tree stage moves macros by less than half a micron in x onto the
+M5 tracks, as in the released part.
+
+Pins
+~~~~
+
+The pin edges and layers are the released ones: ``fab_*`` north and
+``mc_*``, ``clk`` and ``rst_n`` south on M5, ``apb_*`` west and ``scan_*``
+east on M4. Every south pin whose name with ``fab_`` in place of ``mc_``
+names a north pin sits at that north pin's x offset.
+
+Lane l's 128 return pins enter south under its column and its 128 plaintext
+pins leave north above it, in the same order on both edges. In the column,
+bit b of the lower half and bit b of the upper half alternate, from west to
+east: lane 0 has ``[0]``, ``[128]``, ``[1]``, ``[129]`` up to ``[63]``,
+``[191]``, and lane 1 ``[64]``, ``[192]`` up to ``[127]``, ``[255]``, about
+0.164 um apart. Each of the four 64-bit slices therefore rises from west to
+east, but the whole bus does not, since a lane holds two slices 128 bits
+apart. The floorplan and abstract checks hold each slice under its lane's
+column, in rising order, matched north to south.
+
+The request pins lie in the spine west of the clock, from the tag-state
+row's west end (x 39.582) to 1.92 um short of the die's centre, and the
+return control pins east of the clock, as in the released part. ``clk`` is
+at the centre of the south edge (x 86.67), with ``rst_n`` and
+``mc_rsp_ready`` beside it. The 83 APB pins lie on the west edge below the
+key table, from 1 um above the core's south edge at a pitch of 0.384 um,
+because the key table covers the west edge above 34.8 um. The scan pins
+keep the released bands on the east edge.
+
+The power grid follows the released rules (M1 and M2 rails, M5 and M6
+straps at a 5.4 um pitch, M7 straps at a 10 um pitch as the supply pins).
+
+Clock tree
+~~~~~~~~~~
+
+The clock tree follows the released scripts and settings: the root buffer
+at the ``clk`` pin in the south centre, M5 clock wires, leaf clusters of up
+to 24 sinks, the clock gates sized by their load, the macros' clock pins
+moved to leaf buffers of the register tree, and the port registers' spread
+by the released rule. The limits are the released ones (insertion 350 ps,
+skew 80 ps).
