@@ -5,14 +5,24 @@ THREADS ?= 8
 # speed grade: empty for the released 1.0625 GHz part, 1200 for the 1.2 GHz one; each grade has its
 # own design description (which holds the core period), sign-off configuration and build folder
 GRADE ?=
-GRADE_CONFIG := $(TOP)$(GRADE:%=_%)
-GRADE_BUILD := build$(GRADE:%=/$(GRADE_CONFIG))
+
+# the two-lane derivative: PART=lanes2 builds velvetleaf_ime_lanes2, a part of its own at the
+# released clock, from the frozen sources with ECO1's, ECO2's and its own patches, in its own
+# outline, layout and build folder; it takes no GRADE and no ECO
+PART ?=
+GRADE_CONFIG := $(TOP)$(GRADE:%=_%)$(PART:%=_%)
+GRADE_BUILD := build$(if $(GRADE)$(PART),/$(GRADE_CONFIG))
 
 # a functional ECO on the grade's routed layout (ECO=eco1), built in a folder of its own under the
 # grade's, from the grade's sources with the ECO's patches applied
 ECO ?=
+ifneq ($(PART),)
+ifneq ($(GRADE)$(ECO),)
+$(error PART=$(PART) takes no GRADE or ECO)
+endif
+endif
 CONFIG := $(GRADE_CONFIG)$(ECO:%=_%)
-export DESIGN_FILE := design$(GRADE:%=_%)$(ECO:%=_%).json
+export DESIGN_FILE := design$(GRADE:%=_%)$(PART:%=_%)$(ECO:%=_%).json
 BUILD := $(GRADE_BUILD)$(ECO:%=/%)
 CLK_PERIOD_NS := $(shell python3 -c "import json;print([c['period_ns'] for c in json.load(open('$(DESIGN_FILE)'))['clocks'] if c['port'] == 'clk'][0])")
 
@@ -23,6 +33,14 @@ export FLOW_HOME ?= /opt/orfs/flow
 # is its final one. It is set here, ahead of the rule that depends on it.
 ifneq ($(ECO),)
 LAYOUT_NETLIST := $(BUILD)/pnr/6_final.v
+endif
+
+# the derivative's floorplan is designed for its own outline
+ifneq ($(PART),)
+FLOORPLAN_SCRIPT := flow/floorplan_$(PART).tcl
+FLOORPLAN_SETTINGS := derivative/$(PART)/floorplan_settings.tcl
+SPARES_SETTINGS := derivative/$(PART)/spares_settings.tcl
+PLACE_SETTINGS := derivative/$(PART)/place_settings.tcl
 endif
 
 include tools/tools.mk
@@ -45,6 +63,7 @@ include flow/flow.mk
 include checks/checks.mk
 include flow/handoff.mk
 include eco/eco.mk
+include derivative/derivative.mk
 
 # reference model's own tests
 model-test:
@@ -52,7 +71,7 @@ model-test:
 
 # sign-off's function group on the sources: bench, mutants and coverage
 CI_DIR := $(BUILD)/ci
-function:
+function: $(if $(PART),part_sources)
 	signoff run signoff/$(CONFIG).toml --only lock,design,bench,mutants,coverage -j 8 --out $(CI_DIR)/function
 
 # an ECO's patched RTL and testbench, on every landing

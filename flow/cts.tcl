@@ -1,5 +1,5 @@
 source flow/corners.tcl
-read_corner_stage $::env(RESULTS_DIR)/5_place.odb $corner_names 0
+read_corner_stage $::env(RESULTS_DIR)/$::env(CTS_START).odb $corner_names 0
 source flow/cts_settings.tcl
 stage_hook read
 set block [ord::get_db_block]

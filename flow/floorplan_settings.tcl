@@ -49,6 +49,8 @@ set pin_track_pitch 0.048
 set pin_track_offset 0.012
 set west_east_pin_pitch 0.48
 set control_pin_pitch 0.96
+# each bus rises from west to east as a whole
+set pin_order_slice 256
 
 # power grid, its top straps the block's supply pins
 set top_supply_layer M7

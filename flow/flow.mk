@@ -9,14 +9,15 @@ OPENROAD ?= openroad
 
 # the router runs each stage script; the place stage also sources a report hook if one is named
 FLOW_ENV = TOP=$(TOP) NETLIST=$(SYNTH_NETLIST) SDC=$(FLOW_SDC) RESULTS_DIR=$(PNR_DIR) \
-  REPORTS_DIR=$(PNR_REPORTS) RTL_FILES="$(RTL_FILES)" PLACE_HOOK=$(PNR_PLACE_HOOK)
+  REPORTS_DIR=$(PNR_REPORTS) RTL_FILES="$(RTL_FILES)" PLACE_HOOK=$(PNR_PLACE_HOOK) FLOORPLAN_SETTINGS=$(FLOORPLAN_SETTINGS) \
+  SPARES_SETTINGS=$(SPARES_SETTINGS) CTS_START=$(CTS_START) PLACE_SETTINGS=$(PLACE_SETTINGS)
 
 define pnr_stage
 	@mkdir -p $(PNR_DIR) $(PNR_REPORTS)
-	@echo "$(PNR_RUN) flow/$(1).tcl"
-	@$(FLOW_ENV) $(PNR_RUN) flow/$(1).tcl > $(PNR_DIR)/$(notdir $(basename $@)).log 2>&1 \
+	@echo "$(PNR_RUN) $(or $(2),flow/$(1).tcl)"
+	@$(FLOW_ENV) $(PNR_RUN) $(or $(2),flow/$(1).tcl) > $(PNR_DIR)/$(notdir $(basename $@)).log 2>&1 \
 	  || { tail -20 $(PNR_DIR)/$(notdir $(basename $@)).log; exit 1; }
-	@grep -E '^(floorplan|scan swap|scan stitch|place):' $(PNR_DIR)/$(notdir $(basename $@)).log || true
+	@grep -E '^(floorplan|scan swap|scan stitch|place|spares):' $(PNR_DIR)/$(notdir $(basename $@)).log || true
 endef
 
 .PHONY: floorplan scan_swap global_place scan_stitch place layout_picture check_floorplan
@@ -27,9 +28,13 @@ global_place: $(PNR_DIR)/3_global_place.odb
 scan_stitch: $(PNR_DIR)/4_scan_stitch.odb
 place: $(PNR_DIR)/5_place.odb
 
-$(PNR_STAMPS)/floorplan.sum: $(SYNTH_NETLIST) $(FLOW_COMMON) flow/floorplan_settings.tcl flow/floorplan.tcl FORCE ; $(stamp)
+# the floorplan's own script and settings; a derivative has its own
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+FLOORPLAN_SETTINGS ?= flow/floorplan_settings.tcl
+FLOORPLAN_PARTS := flow/floorplan_outline.tcl flow/floorplan_grid.tcl flow/floorplan_pins.tcl
+$(PNR_STAMPS)/floorplan.sum: $(SYNTH_NETLIST) $(FLOW_COMMON) $(FLOORPLAN_SETTINGS) $(FLOORPLAN_SCRIPT) $(FLOORPLAN_PARTS) FORCE ; $(stamp)
 $(PNR_DIR)/1_floorplan.odb: $(PNR_STAMPS)/floorplan.sum
-	$(call pnr_stage,floorplan)
+	$(call pnr_stage,floorplan,$(FLOORPLAN_SCRIPT))
 
 $(PNR_STAMPS)/scan_swap.sum: $(PNR_DIR)/1_floorplan.odb $(FLOW_COMMON) flow/scan_settings.tcl flow/scan_swap.tcl FORCE ; $(stamp)
 $(PNR_DIR)/2_scan_swap.odb: $(PNR_STAMPS)/scan_swap.sum
@@ -43,7 +48,8 @@ $(PNR_STAMPS)/scan_stitch.sum: $(PNR_DIR)/3_global_place.odb $(FLOW_COMMON) $(RT
 $(PNR_DIR)/4_scan_stitch.odb: $(PNR_STAMPS)/scan_stitch.sum
 	$(call pnr_stage,scan_stitch)
 
-$(PNR_STAMPS)/place.sum: $(PNR_DIR)/4_scan_stitch.odb $(FLOW_COMMON) flow/place_settings.tcl flow/place.tcl $(PNR_PLACE_HOOK) FORCE ; $(stamp)
+PLACE_SETTINGS ?= flow/place_settings.tcl
+$(PNR_STAMPS)/place.sum: $(PNR_DIR)/4_scan_stitch.odb $(FLOW_COMMON) $(sort flow/place_settings.tcl $(PLACE_SETTINGS)) flow/place.tcl $(PNR_PLACE_HOOK) FORCE ; $(stamp)
 $(PNR_DIR)/5_place.odb: $(PNR_STAMPS)/place.sum
 	$(call pnr_stage,place)
 
@@ -60,6 +66,7 @@ $(PNR_REPORTS)/place.png: $(PNR_DIR)/5_place.def flow/picture.tcl
 # floorplan and scan targets on the placed layout and the flow's settings
 check_floorplan: $(PNR_DIR)/2_scan_swap.def $(PNR_DIR)/5_place.def
 	TOP=$(TOP) FLOORPLAN_DEF=$(PNR_DIR)/2_scan_swap.def PLACED_DEF=$(PNR_DIR)/5_place.def RTL_FILES="$(RTL_FILES)" \
+	  FLOORPLAN_SETTINGS=$(FLOORPLAN_SETTINGS) \
 	  $(OPENROAD) -no_splash -exit checks/floorplan_targets.tcl
 
 # clock tree to GDS; the router's own commands for these stages come from hooks named in tools/
@@ -80,7 +87,18 @@ define pnr_hooked_stage
 	@grep -E '^$(1):' $(PNR_DIR)/$(notdir $(basename $@)).log || true
 endef
 
-$(PNR_STAMPS)/cts.sum: $(PNR_DIR)/5_place.odb $(FLOW_CORNERS) flow/cts_settings.tcl flow/cts.tcl $(PNR_CTS_HOOK) FORCE ; $(stamp)
+# A new part places its spare cells after detailed placement, ahead of the clock tree, by a stage
+# of its own; the tree then starts from that stage.
+SPARES_SETTINGS ?=
+CTS_START := $(if $(SPARES_SETTINGS),5_1_spares,5_place)
+.PHONY: spares
+spares: $(PNR_DIR)/5_1_spares.odb
+$(PNR_STAMPS)/spares.sum: $(PNR_DIR)/5_place.odb flow/libraries.tcl $(FLOW_SDC_FILES) $(DESIGN_FILE) $(SPARES_SETTINGS) flow/spares.tcl FORCE ; $(stamp)
+$(PNR_DIR)/5_1_spares.odb: $(PNR_STAMPS)/spares.sum
+	$(call pnr_stage,spares)
+$(PNR_DIR)/5_1_spares.def: $(PNR_DIR)/5_1_spares.odb ;
+
+$(PNR_STAMPS)/cts.sum: $(PNR_DIR)/$(CTS_START).odb $(FLOW_CORNERS) flow/cts_settings.tcl flow/cts.tcl $(PNR_CTS_HOOK) FORCE ; $(stamp)
 $(PNR_DIR)/6_1_cts.odb: $(PNR_STAMPS)/cts.sum
 	$(call pnr_hooked_stage,cts,$(PNR_CTS_HOOK))
 

@@ -1,6 +1,6 @@
 source flow/libraries.tcl
 read_stage $::env(RESULTS_DIR)/4_scan_stitch.odb
-source flow/place_settings.tcl
+source $::env(PLACE_SETTINGS)
 
 # the chains moved every flop's SI net, so let the placer follow them
 global_placement -incremental -timing_driven -density $place_density
@@ -13,6 +13,13 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 improve_placement
+
+# a part whose settings give a placed setup margin repairs timing on the placed wires
+if {[info exists place_setup_margin]} {
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $place_setup_margin
+  detailed_placement
+}
 check_placement
 
 # the layout stops here on an unconnected supply, a misplaced macro or an unconstrained end
