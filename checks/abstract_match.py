@@ -11,6 +11,7 @@ parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--gds", required=True)
 parser.add_argument("--kit-lefs", required=True)
 parser.add_argument("--stream-map", required=True)
+parser.add_argument("--pin-order-slice", type=int, default=256)
 arguments = parser.parse_args()
 
 # every coordinate in nm
@@ -331,11 +332,15 @@ buses = {}
 for name in macro["pins"]:
     found = re.match(r"^((?:fab|mc)_\w+)\[(\d+)\]$", name)
     if found:
-        buses.setdefault(found.group(1), []).append((int(found.group(2)), name))
-for bus, bits in sorted(buses.items()):
+        index = int(found.group(2))
+        buses.setdefault((found.group(1), index // arguments.pin_order_slice), []).append((index, name))
+for (bus, part), bits in sorted(buses.items()):
     xs = [centre_x(name) for index, name in sorted(bits)]
     if any(later <= earlier for earlier, later in zip(xs, xs[1:])):
-        fail("bus %s does not rise from west to east in the LEF" % bus)
+        if sum(key[0] == bus for key in buses) == 1:
+            fail("bus %s does not rise from west to east in the LEF" % bus)
+        else:
+            fail("bus %s bits %d to %d do not rise from west to east in the LEF" % (bus, min(bits)[0], max(bits)[0]))
 if pairs == 0:
     fail("no matched pin pair mc_X and fab_X in the LEF")
 

@@ -14,6 +14,11 @@ ifneq ($(filter spares eco2,$(ECO)),)
 OWN_CHECKS += check_spare_cells check_base_layers
 endif
 
+# a new part places its own clusters; its base layers are held only once it is signed off
+ifneq ($(PART),)
+OWN_CHECKS += check_spare_cells
+endif
+
 # Each check judges the final layout or netlist, or the latest stage until the flow has made
 # one, and prints which it read. A layout or netlist can be named instead.
 CLOCK_DEF ?=
@@ -51,11 +56,13 @@ check_views_match:
 
 # the LEF abstract against the final layout: outline, pins and their plan, obstructions
 ABSTRACT_LEF ?= $(VIEWS_DIR)/$(TOP).lef
+PIN_ORDER_SLICE := $(shell sed -n 's/^set pin_order_slice //p' $(FLOORPLAN_SETTINGS))
 check_abstract_match:
 	@test -n "$(PYTHON_EXE)" || { echo "abstract match: FAIL PYTHON_EXE names no Python with the klayout module"; exit 1; }
 	@mkdir -p $(CHECKS_DIR)/abstract_match
 	@$(PYTHON_EXE) checks/abstract_match.py --top $(TOP) --lef $(ABSTRACT_LEF) --def $(PNR_DIR)/6_final.def \
 	  --gds $(PNR_DIR)/6_final.gds --kit-lefs "$(KIT_LEFS)" --stream-map $(KIT_DIR)/KLayout/asap7.lyt \
+	  --pin-order-slice $(PIN_ORDER_SLICE) \
 	  > $(CHECKS_DIR)/abstract_match/run.log 2>&1; status=$$?; \
 	cat $(CHECKS_DIR)/abstract_match/run.log; exit $$status
 
@@ -72,13 +79,15 @@ check_dropin_match:
 
 # Count and mix of the clusters, the 15 um reach from every placed cell (but in the grade's
 # waived boxes), unused inputs on their cluster's tie net and outputs open, and no spare pin on a
-# clock net or scan chain. A cluster count can be required.
+# clock net or scan chain. A cluster count can be required. A part has waivers of its own.
 SPARE_MIN_CLUSTERS ?=
+SPARE_WAIVERS ?= $(if $(PART),derivative/$(PART)/reach_waivers.txt,eco/spares/reach_waivers.txt)
+SPARE_CONFIG ?= $(if $(PART),$(GRADE_CONFIG),$(GRADE_CONFIG)_spares)
 .PHONY: check_spare_cells
 check_spare_cells:
 	@mkdir -p $(CHECKS_DIR)/spare_cells
 	@python3 checks/spare_cells.py --def $(PNR_DIR)/6_final.def --lef $(KIT_LEFS) \
-	  --waivers eco/spares/reach_waivers.txt --config $(GRADE_CONFIG)_spares \
+	  --waivers $(SPARE_WAIVERS) --config $(SPARE_CONFIG) \
 	  $(if $(SPARE_MIN_CLUSTERS),--min-clusters $(SPARE_MIN_CLUSTERS)) \
 	  > $(CHECKS_DIR)/spare_cells/run.log 2>&1; status=$$?; \
 	cat $(CHECKS_DIR)/spare_cells/run.log; exit $$status

@@ -15,7 +15,7 @@ if {![regexp -line {^top_layer\s*=\s*"(\w+)"} $text -> top_layer]
 }
 
 source flow/libraries.tcl
-source flow/floorplan_settings.tcl
+source $::env(FLOORPLAN_SETTINGS)
 source flow/scan_settings.tcl
 
 set failures 0
@@ -152,19 +152,32 @@ dict for {name pin} $pins {
 }
 set buses {}
 dict for {name pin} $pins {
-  if {[regexp {^(\w+)\[(\d+)\]$} $name -> bus bit] && [lindex $pin 0] in {north south}} { dict lappend buses $bus [list $bit [lindex $pin 2]] }
+  if {[regexp {^(\w+)\[(\d+)\]$} $name -> bus bit] && [lindex $pin 0] in {north south}} {
+    dict lappend buses "$bus [expr {$bit / $pin_order_slice}]" [list $bit [lindex $pin 2]]
+  }
 }
 dict for {bus bits} $buses {
   set previous ""
   foreach bit [lsort -integer -index 0 $bits] {
-    if {$previous ne "" && [lindex $bit 1] <= $previous} { fail "$bus\[[lindex $bit 0]\] out of order" }
+    if {$previous ne "" && [lindex $bit 1] <= $previous} { fail "[lindex $bus 0]\[[lindex $bit 0]\] out of order" }
     set previous [lindex $bit 1]
   }
 }
+set lane_columns {}
+foreach region [$block getRegions] {
+  if {[regexp {^lane(\d+)$} [$region getName] -> lane]} {
+    set box [lindex [$region getBoundaries] 0]
+    dict set lane_columns $lane [list [$box xMin] [$box xMax]]
+  }
+}
+if {[dict size $lane_columns] != $lane_count} { fail "[dict size $lane_columns] lane columns in the layout, planned $lane_count" }
 dict for {name pin} $pins {
   set x [lindex $pin 2]
   if {[regexp {^(mc|fab)_rsp_data\[(\d+)\]$} $name -> edge bit]} {
-    if {($bit < 128 && $x >= $spine_x0) || ($bit >= 128 && $x <= $spine_x1)} { fail "$name outside lane [expr {$bit / 64}]" }
+    set lane [expr {($bit / 64) % $lane_count}]
+    if {![dict exists $lane_columns $lane] || $x < [lindex [dict get $lane_columns $lane] 0] || $x > [lindex [dict get $lane_columns $lane] 1]} {
+      fail "$name outside lane $lane"
+    }
   } elseif {[regexp {^(fab_req_|mc_req_|mc_rsp_|fab_rsp_)} $name] && ($x < $spine_x0 || $x > $spine_x1)} {
     fail "$name outside the spine"
   }

@@ -1,12 +1,13 @@
-# deliberate test bug: the key table is turned by 180 degrees in place in the placed layout,
-# so its pins face away from the spine's logic
+# deliberate test bug: a macro in R0, the key table unless FAULT_MACRO names another as the DEF
+# does, is turned by 180 degrees in place in the placed layout, so its pins face away from its logic
 set layout [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}]/5_place.def
-set macro u_key_table.u_sram.u_macro
+set macro [expr {[info exists ::env(FAULT_MACRO)] ? $::env(FAULT_MACRO) : "u_key_table.u_sram.u_macro"}]
 
 set file [open $layout]
 set text [read $file]
 close $file
-set pattern "(\n\\s*- [string map {. \\.} $macro] fakeram7_64x256 \\+ FIXED \\( \\d+ \\d+ \\)) N "
+regsub -all {[][\\.^$*+?(){}|]} $macro {\\&} quoted
+set pattern "(\n\\s*- $quoted \\S+ \\+ FIXED \\( \\d+ \\d+ \\)) N "
 if {![regsub $pattern $text {\1 S } text]} { puts "no macro $macro in R0 in $layout"; exit 1 }
 puts "$layout: $macro turned to R180"
 
