@@ -9,8 +9,25 @@ set block [ord::get_db_block]
 # and its landing comes too close to those supply pins, and an M5 strap next to the pins leaves
 # their vias no tracks to fan out on. Each macro moves by the least whole number of tracks and
 # a part of one that puts a track a little inside the middle of its pins and keeps the straps
-# clear of them.
+# clear of them. An M4 wire ends on the grid of the M3 tracks, and where a grid line falls in the
+# gap between the pins and the macro's rails, close to the rails' ends, no M4 wire can end on a
+# pin: the router then drops vias from M5 that break the spacing to the rails. Such moves are
+# passed over as well.
 set dbu [$block getDbUnitsPerMicron]
+set end_grid [$block findTrackGrid [[ord::get_db_tech] findLayer $macro_pin_end_layer]]
+set end_x [$end_grid getGridX]
+set end_origin [lindex $end_x 0]
+set end_pitch [expr {[lindex $end_x 1] - [lindex $end_x 0]}]
+set rail_clearance [expr {round($macro_pin_rail_clearance * $dbu)}]
+proc rail_end_clear {pin_inner rail_end} {
+  global end_origin end_pitch rail_clearance
+  set low [expr {min($pin_inner, $rail_end)}]
+  set high [expr {max($pin_inner, $rail_end)}]
+  for {set x [expr {$end_origin + int(ceil(double($low - $end_origin) / $end_pitch)) * $end_pitch}]} {$x <= $high} {incr x $end_pitch} {
+    if {abs($x - $rail_end) < $rail_clearance} { return 0 }
+  }
+  return 1
+}
 set pin_tracks [$block findTrackGrid [[ord::get_db_tech] findLayer $macro_pin_via_layer]]
 set track_x [$pin_tracks getGridX]
 set track_pitch [expr {[lindex $track_x 1] - [lindex $track_x 0]}]
@@ -33,13 +50,16 @@ foreach inst [$block getInsts] {
   set body [$inst getBBox]
   set centre [expr {([$pin xMin] + [$pin xMax]) / 2}]
   set inward [expr {2 * $centre < [$body xMin] + [$body xMax] ? 1 : -1}]
+  set rails [[$inst findITerm VSS] getBBox]
+  set pin_inner [expr {$inward > 0 ? [$pin xMax] : [$pin xMin]}]
+  set rail_end [expr {$inward > 0 ? [$rails xMin] : [$rails xMax]}]
   set offset [expr {($centre + $inward * $inset - [lindex $track_x 0]) % $track_pitch}]
   set base [expr {$offset <= $track_pitch / 2 ? -$offset : $track_pitch - $offset}]
   set shift $base
   for {set step 0} {$step <= $macro_pin_track_steps} {incr step} {
     set found ""
     foreach candidate [list [expr {$base + $step * $track_pitch}] [expr {$base - $step * $track_pitch}]] {
-      set clear 1
+      set clear [rail_end_clear [expr {$pin_inner + $candidate}] [expr {$rail_end + $candidate}]]
       foreach strap $straps {
         lassign $strap x0 x1
         if {$centre + $candidate > $x0 - $clearance && $centre + $candidate < $x1 + $clearance} { set clear 0 }

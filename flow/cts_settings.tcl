@@ -25,6 +25,8 @@ set macro_pin_via_layer M5
 set macro_pin_track_inset 0.006
 set macro_pin_strap_clearance 0.5
 set macro_pin_track_steps 12
+set macro_pin_end_layer M4
+set macro_pin_rail_clearance 0.012
 set macro_clock_buffer_delay 20.0
 set macro_clock_lead 45.0
 set macro_clock_reach 40.0
