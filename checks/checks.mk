@@ -139,10 +139,11 @@ check_reset_xcheck: $(CELL_MODELS)
 # a trial top of four instances built from the LEF abstract and the kit's technology LEF alone,
 # routed by the router in the channels, with the chip's M8 straps over the blocks
 TRIAL_LEF ?= $(VIEWS_DIR)/$(TOP).lef
+TRIAL_SETTINGS ?= $(if $(PART),derivative/$(PART)/top_trial_settings.tcl,checks/top_trial_settings.tcl)
 .PHONY: check_top_trial
 check_top_trial:
 	@mkdir -p $(CHECKS_DIR)/top_trial
-	@TOP=$(TOP) TRIAL_LEF=$(TRIAL_LEF) TRIAL_RESULTS=$(CHECKS_DIR)/top_trial \
+	@TOP=$(TOP) TRIAL_LEF=$(TRIAL_LEF) TRIAL_RESULTS=$(CHECKS_DIR)/top_trial TRIAL_SETTINGS=$(TRIAL_SETTINGS) \
 	  $(PNR_RUN) checks/top_trial.tcl > $(CHECKS_DIR)/top_trial/run.log 2>&1; status=$$?; \
 	if [ $$status -ne 0 ]; then grep -v '^top trial:' $(CHECKS_DIR)/top_trial/run.log | tail -5; fi; \
 	grep '^top trial:' $(CHECKS_DIR)/top_trial/run.log; \

@@ -1,5 +1,5 @@
 source flow/libraries.tcl
-source checks/top_trial_settings.tcl
+source $::env(TRIAL_SETTINGS)
 set_thread_count $thread_count
 
 set started [clock milliseconds]

@@ -1,6 +1,6 @@
 # deliberate test bug: the trial top's instances stand 2.4 um apart, well below the least gap of
 # the integration notes, so a channel has too few tracks for its APB and scan nets
-set settings checks/top_trial_settings.tcl
+set settings [expr {[info exists ::env(TRIAL_SETTINGS)] ? $::env(TRIAL_SETTINGS) : "checks/top_trial_settings.tcl"}]
 set gap_um 2.400
 
 set file [open $settings]
