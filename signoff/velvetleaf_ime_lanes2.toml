@@ -75,9 +75,10 @@ says = "port registers: latest"
 needs = ["build/velvetleaf_ime_lanes2/pnr/6_final.def"]
 release = true
 
+# two lanes alone hold under 28% of the cells, so the mask pipeline turns SLVT with them
 [[fault]]
 name = "slvt_lanes"
-build = "env PNR_DIR=build/velvetleaf_ime_lanes2/pnr tclsh tests/faults/slvt_share_lanes.tcl"
+build = "env PNR_DIR=build/velvetleaf_ime_lanes2/pnr FAULT_UNITS='g_lane\\\\\\[\\d\\\\\\]|u_mask_pipe' tclsh tests/faults/slvt_share_lanes.tcl"
 command = "make PART=lanes2 check_slvt_share"
 says = "SLVT share: FAIL"
 needs = ["build/velvetleaf_ime_lanes2/pnr/6_final.def"]

@@ -40,24 +40,26 @@ dict for {name instance} $instances {
 }
 if {$gate eq ""} { puts "no clock gate $gate_pattern in $netlist"; exit 1 }
 set enable [source_of [dict get $instances $gate connections ENA]]
-if {$enable eq "" || ![string match OR2* [dict get $instances $enable master]]} {
+# the reset term holds an OR high, or a NAND of inverted terms low; the other level takes it off
+if {$enable eq "" || ![regexp {^(OR2|NAND2)} [dict get $instances $enable master] -> kind]} {
   puts "the enable of $gate is not an OR of two terms"
   exit 1
 }
+set off_level [expr {$kind eq "OR2" ? "1'b0" : "1'b1"}]
 set reset_pin ""
 dict for {pin net} [dict get $instances $enable connections] {
   if {$pin ne "Y" && [string match $reset_pattern [source_of $net]]} { set reset_pin $pin }
 }
 if {$reset_pin eq ""} { puts "no reset term at $enable"; exit 1 }
 
-# the reset input of the OR tied low
+# the reset input of the OR tied off
 lassign [dict get $instances $enable statement] first last
 set statement [string range $text $first $last]
 set net [dict get $instances $enable connections $reset_pin]
-set damaged [string map [list ".$reset_pin\($net" ".$reset_pin\(1'b0"] $statement]
+set damaged [string map [list ".$reset_pin\($net" ".$reset_pin\($off_level"] $statement]
 if {$damaged eq $statement} { puts "cannot rewrite $enable"; exit 1 }
 set text [string replace $text $first $last $damaged]
-puts "$netlist: $enable.$reset_pin ($net) tied low in the enable of $gate"
+puts "$netlist: $enable.$reset_pin ($net) tied to $off_level in the enable of $gate"
 
 # a new file renamed over the netlist, so that a linked copy of it keeps the original
 set file [open $netlist.fault w]
