@@ -83,32 +83,45 @@ eco-function: eco_sources
 early: $(PNR_DIR)/5_place.def
 	signoff run signoff/$(CONFIG).toml --early $(PNR_DIR)/5_place.def --out $(CI_DIR)/early
 
-# the landing test: model, then for each grade the bench, synthesis, placement, equivalence of the
-# placed netlist, early sign-off and the floorplan targets, and the bench of the grade's ECO1 and
-# ECO2 (the spare layout runs ECO1's sources); each step counts, and any miss fails the run
-CI_GRADES := $(TOP) $(TOP)_1200
+# the derivative's bench, on its patched sources
+.PHONY: part-function
+part-function: part_sources
+	signoff run signoff/$(CONFIG).toml --only lock,design,bench -j 8 --out $(CI_DIR)/part-function
+
+# The landing test: the model, then for each grade the bench, synthesis, placement, equivalence of
+# the placed netlist, early sign-off and the floorplan targets, and the bench of the grade's ECO1
+# and ECO2 (the spare layout runs ECO1's sources); for the derivative its bench, synthesis,
+# placement, early sign-off and floorplan targets. The three build folders run side by side, each
+# step after step with a log of its own. Each step counts, and any miss fails the run.
+CI_LOG_DIR := build/ci_logs
 CI_STEPS := function synth equiv-synth place equiv-layout early check_floorplan
-CI_ECOS := eco1 eco2
+CI_STREAM_velvetleaf_ime := -:model-test $(CI_STEPS:%=-:%) ECO=eco1:eco-function ECO=eco2:eco-function
+CI_STREAM_velvetleaf_ime_1200 := $(CI_STEPS:%=GRADE=1200:%) GRADE=1200,ECO=eco1:eco-function GRADE=1200,ECO=eco2:eco-function
+CI_STREAM_velvetleaf_ime_lanes2 := $(addprefix PART=lanes2:,part-function synth equiv-synth place early check_floorplan)
+CI_STREAMS := velvetleaf_ime velvetleaf_ime_1200 velvetleaf_ime_lanes2
+
+# $(call ci_stream,NAME): each SETTINGS:TARGET of the stream, its lines in the stream's log and
+# its verdict in the stream's result file
+define ci_stream
+( for step in $(CI_STREAM_$(1)); do \
+    settings=$$(echo "$${step%%:*}" | tr , ' ' | sed 's/^-$$//'); target=$${step#*:}; \
+    echo "== $(1) $$target"; \
+    if $(MAKE) --no-print-directory $$settings $$target; then verdict=passed; else verdict=missed; fi; \
+    echo "$$verdict $(1):$$target" >> $(CI_LOG_DIR)/$(1).result; \
+  done > $(CI_LOG_DIR)/$(1).log 2>&1 ) &
+endef
+
 ci:
-	@passed=0; failed=0; missed=""; \
-	echo "== model-test"; \
-	if $(MAKE) --no-print-directory model-test; then passed=$$((passed + 1)); else failed=$$((failed + 1)); missed="$$missed model-test"; fi; \
-	for grade in $(CI_GRADES); do \
-	  setting=$$([ $$grade = $(TOP) ] || echo GRADE=$${grade#$(TOP)_}); \
-	  for step in $(CI_STEPS); do \
-	    echo "== $$grade $$step"; \
-	    if $(MAKE) --no-print-directory $$setting $$step; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); missed="$$missed $$grade:$$step"; fi; \
-	  done; \
-	  for eco in $(CI_ECOS); do \
-	    echo "== $${grade}_$$eco eco-function"; \
-	    if $(MAKE) --no-print-directory $$setting ECO=$$eco eco-function; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); missed="$$missed $${grade}_$$eco:eco-function"; fi; \
-	  done; \
-	done; \
-	echo "ci missed:$${missed:- none}"; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@rm -rf $(CI_LOG_DIR); mkdir -p $(CI_LOG_DIR); \
+	$(foreach stream,$(CI_STREAMS),$(call ci_stream,$(stream))) wait; \
+	for stream in $(CI_STREAMS); do cat $(CI_LOG_DIR)/$$stream.log; done; \
+	cat $(CI_LOG_DIR)/*.result > $(CI_LOG_DIR)/all.result; \
+	passed=$$(grep -c '^passed ' $(CI_LOG_DIR)/all.result); failed=$$(grep -c '^missed ' $(CI_LOG_DIR)/all.result); \
+	expected=$(words $(foreach stream,$(CI_STREAMS),$(CI_STREAM_$(stream)))); \
+	missed=$$(sed -n 's/^missed //p' $(CI_LOG_DIR)/all.result | tr '\n' ' '); \
+	echo "ci missed: $${missed:-none}"; \
+	echo "$$passed passed, $$failed failed, of $$expected steps"; \
+	test $$failed -eq 0 -a $$passed -eq $$expected
 
 # the whole sign-off: every stage to GDS and the views, the sign-off command, then the project's own
 # checks of the targets that the command does not measure
