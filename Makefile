@@ -141,11 +141,20 @@ signoff_config: gds views final_picture signoff/$(CONFIG).power.toml $(if $(GRAD
 	$(MAKE) --no-print-directory own-checks $(if $(ECO),,check_floorplan) || status=1; \
 	exit $$status
 
-# The release: each grade's layout, then its ECO1, spare and ECO2 layouts, one after the other. GRADE= or
-# GRADE=1200 picks one grade, and ECO= with eco1, spares or eco2 one of its configurations.
+# The release: each grade's layout, then its ECO1, spare and ECO2 layouts, one after the other, then the
+# derivative. GRADE= or GRADE=1200 picks one grade, and ECO= with eco1, spares or eco2 one of its
+# configurations.
 ECOS := eco1 spares eco2
 SIGNOFF_GRADES := $(if $(filter file,$(origin GRADE)),- 1200,$(or $(GRADE),-))
 SIGNOFF_ECOS := $(if $(filter file,$(origin ECO)),- $(ECOS),$(or $(ECO),-))
+
+# The derivatives follow the grades, unless GRADE or ECO picks one configuration; PART=lanes2
+# signs off the derivative alone.
+PARTS := lanes2
+SIGNOFF_PARTS := $(or $(PART),$(if $(filter file,$(origin GRADE)),$(if $(filter file,$(origin ECO)),$(PARTS))))
+ifneq ($(PART),)
+SIGNOFF_GRADES :=
+endif
 signoff:
 	@status=0; \
 	for grade in $(SIGNOFF_GRADES); do \
@@ -154,6 +163,10 @@ signoff:
 	    $(MAKE) --no-print-directory GRADE=$${grade#-} ECO=$${eco#-} signoff_config || status=1; \
 	  done; \
 	done; \
+	for part in $(SIGNOFF_PARTS); do \
+	  echo "== signoff PART=$$part"; \
+	  $(MAKE) --no-print-directory PART=$$part signoff_config || status=1; \
+	done; \
 	exit $$status
 
 # a grade's drop-in check reads the released grade's abstract
@@ -161,6 +174,7 @@ signoff:
 released_views:
 	$(MAKE) --no-print-directory GRADE= ECO= views
 
-# the small layout picture of the README, from the final layout's picture
-doc/layout.png: $(PNR_REPORTS)/final.png
+# the small layout picture of the README, from the final layout's picture (PART=lanes2 draws the
+# derivative's)
+doc/layout$(PART:%=_%).png: $(PNR_REPORTS)/final.png
 	convert $< -resize 800x -colors 64 PNG8:$@
