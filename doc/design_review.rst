@@ -12,7 +12,9 @@ E1 to E6 came from a review of ECO1, the key-table lock of release 1.3,
 against the requirements and the plan with its section ECO1: key-table lock.
 S1 to S3 came from a review of release 1.4, the spare cells and ECO2, against
 the requirements and the plan with its sections Spare cells and ECO2:
-read-only registers refuse writes.
+read-only registers refuse writes. D1 to D6 came from a review of release 1.5, the two-lane
+derivative ``velvetleaf_ime_lanes2``, against the requirements and the plan
+with its section Derivative velvetleaf_ime_lanes2.
 
 .. list-table::
    :header-rows: 1
@@ -342,6 +344,74 @@ read-only registers refuse writes.
        has not changed.
      - the frozen check of both spare configurations and the clock script on
        the spare layouts (runs r21 and r23)
+   * - D1
+     - The derivative's testbench finds a fault in the RTL's ``LANES`` = 2
+       path, and the plan had it fixed in ``rtl/``. The released
+       configurations read ``rtl/`` and their mutant draw follows its text,
+       so their testbench, mutant and equivalence runs would judge sources
+       other than those signed off, and a rebuilt spare DEF would miss its
+       committed SHA-256.
+     - serious
+     - ``LANES`` = 2 and any fix of its path are the derivative's own patch,
+       applied after ECO1's and ECO2's to its copy of the sources under its
+       build folder. ``rtl/`` does not change.
+     - the eight released DEFs rebuilt on the working build after the
+       derivative's flow changes, each equal to its committed or released
+       SHA-256 (run r24)
+   * - D2
+     - The plan's 33,000 placed cells came from a lane estimate of 8,000
+       cells, where the released synthesis measured about 5,650 a lane and
+       54,108 placed against 37,417 synthesized.
+     - minor
+     - The plan expected about 24,700 synthesized and 36,000 placed cells.
+       The trial synthesis counted 26,079 (each lane about 5,830 cells, the
+       half-beat registers 258 more), and the plan now gives that count by
+       unit, about 37,700 placed before the spares at the released ratio,
+       and the outline derived from it.
+     - the size table of the derivative's trial synthesis (run r24)
+   * - D3
+     - A fault that shows only when a core reset lands while a beat's upper
+       half waits in its south register needs a directed case, and the plan
+       allowed the testbench patch to change only the ready expectation and
+       the watchdogs.
+     - minor
+     - The derivative's testbench patch also adds the cases that only two
+       lanes have, in existing runs: a reset between a beat's halves, the
+       phase of ``mc_rsp_ready`` after each reset, and the latency from
+       acceptance and from first presentation. The plan lists each changed
+       line.
+     - the derivative's twelve bench runs, and a scratch RTL with
+       ``mc_rsp_ready`` high in every cycle, which fails them (run r24)
+   * - D4
+     - A beat accepted at edge t leaves at t + 11, and a beat first presented
+       while ``mc_rsp_ready`` is low waits one cycle more, 12 cycles from the
+       pins, one inside the limit of 13, not "about 11".
+     - minor
+     - The plan and the interface specification state 11 cycles from
+       acceptance and 12 from first presentation, and the testbench checks
+       both exactly.
+     - the derivative's testbench and its return latency figure (run r24)
+   * - D5
+     - A pair of x16 channels at 4266 MT/s peaks at 17.06 GB/s, and the
+       derivative gives 17.003 GB/s.
+     - minor
+     - The plan gives the throughput as 99.6% of that peak, as the four-lane
+       part's 34.006 GB/s is of a pair at 8533 MT/s. The goal stays at
+       17.0 GB/s, the lower end of the requirements.
+     - the workload run's throughput figure (run r24)
+   * - D6
+     - Each lane column carries two slices 128 bits apart (lane 0 bits 63:0
+       and 191:128). A pin script that put bits 127:0 side by side under
+       lane 0 passed every check that the plan listed.
+     - minor
+     - The derivative's floorplan check holds each return and plaintext bit
+       under its lane's column, as the layout's regions give it, and each
+       64-bit slice in rising order. The abstract check holds each slice in
+       rising order in the LEF. The latency, pass-through and throughput
+       figures come from the derivative's testbench.
+     - the floorplan and abstract checks on the derivative's layout and LEF,
+       and the fault ``pin_slices_swapped`` (bits 64 and 128 traded), which
+       the floorplan check fails (run r24)
 
 Section Speed grade 1200 of the Velvetleaf-IME specification requires the
 grade to be a drop-in part, with the LEF pins of ``velvetleaf_ime`` shape for

@@ -393,9 +393,9 @@ Return pacing
 
 With ``LANES`` = 4, ``mc_rsp_ready`` is high in every cycle outside a core
 reset. With ``LANES`` = 2 it is high in every other cycle, and the throughput is
-one beat per two cycles. The
-latency figures and the testbench cover ``LANES`` = 4 only, the signed-off
-build.
+one beat per two cycles. The latency figures above are those of ``LANES`` = 4.
+The two-lane part, its latencies and its testbench are described in section
+Derivative velvetleaf_ime_lanes2.
 
 Memories
 --------
@@ -2228,6 +2228,53 @@ test finds in the RTL's ``LANES`` = 2 path is fixed in that patch and never
 in ``rtl/``, because the released configurations' testbench, mutants and
 proofs read ``rtl/``.
 
+The testbench copy is the locked testbench with ECO1's and ECO2's patches and
+the derivative's own (``derivative/lanes2/tb.patch``). These existing lines
+change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - line
+     - reason
+   * - ``RETURN_LATENCY`` 10 becomes 11
+     - a beat leaves with its upper half, one cycle after its lower half
+   * - the check that ``mc_rsp_ready`` is high at every edge out of reset
+     - removed, because two lanes raise it at every other edge; an exact
+       phase check replaces it
+   * - the return latency figure
+     - now the worst latency from a beat's first presentation at the south
+       pins (12), where the released testbench counted from acceptance,
+       which four lanes make the same edge. Every beat is also checked at
+       exactly 11 cycles from acceptance
+   * - ``early_line`` plans beat 0 two edges before the last beat, not one
+     - two lanes cannot take beats at consecutive edges, so the last beat
+       would always land one edge late and the case would no longer test
+       what it names
+   * - ``directed_line`` moves a request one edge later where needed
+     - so that the planned beat falls on an edge where ``mc_rsp_ready`` is
+       high. Without it the errors test silently stopped testing a beat at
+       n + 9, a last beat at n - 1 and every odd offset. This changes the
+       stimulus, not what the testbench expects
+
+No watchdog needed a change. The longest run takes 293 us of its 400 us. The
+added cases run inside existing runs, because the sign-off command allows
+twelve runs and all twelve are in use:
+
+- in each ``resets`` run, eleven core resets whose first edge in reset falls
+  1 to 11 edges after a beat is taken, the first while its upper half waits
+  in the south register. ``fab_rsp_valid`` is checked at every edge, only
+  the 11-edge case may deliver the beat, whole, a beat taken at the first
+  edge out of each reset must leave 11 edges later with the error, and a
+  line must then decrypt on a reprogrammed slot,
+- in every run, the phase of ``mc_rsp_ready`` at every edge from the first
+  edge out of each core reset (high) until the next reset takes effect,
+- in every run, each beat's latency, exactly 11 cycles from acceptance, and
+  11 from first presentation with ``mc_rsp_ready`` high or 12 with it low,
+  and at the end of the ``traffic`` runs four lines whose first beat is
+  presented while ``mc_rsp_ready`` is low and whose second while it is high.
+
 Size
 ~~~~
 
@@ -2368,7 +2415,12 @@ south to north in each lane column as in the released part.
 Each column is as wide as its own cells need at 53% after the scan swap.
 Lane l's column also holds bits 64l to 64l+63 of the two half-beat
 registers, the upper half at the south pins and the lower half at the north
-pins, because each bit meets only its own lane. The band column also holds
+pins, with the upper half's multiplexer into each lane bit (an inverter and
+an AO32 a bit, found by tracing each register's output), because each bit
+meets only its own lane. In the first layout these multiplexers stood in the
+spine, and the worst routed path ran from ``mc_rsp_data[41]`` through them
+over 73 um of wire for 17 um of distance, -101.5 ps at SS (run r24). The
+widths were set before the multiplexers joined the columns. The band column also holds
 the clock gates of both half-beat registers and the tag state's half-beat
 controls (``valid_e1`` and ``upper_e1_q`` to ``upper_e3_q``), which select
 between the halves in both lanes. In the first layout these stood in the
@@ -2399,8 +2451,8 @@ channels under 1,120 hold buffers (run r24).
    * - lane 0
      - 123.768 to 144.774
      - 389
-     - 941.8 um2
-     - 53.05%
+     - 952.0 um2
+     - 53.63%
    * - clock channel
      - 144.774 to 145.746
      - 18
@@ -2414,8 +2466,8 @@ channels under 1,120 hold buffers (run r24).
    * - lane 1
      - 150.066 to 171.180
      - 391
-     - 944.6 um2
-     - 52.93%
+     - 954.8 um2
+     - 53.51%
 
 The core spans y 1.080 to 85.590. The tag-state row stands at the south of
 the spine against lane 0, with the released pair arrangement: k0, mask and
@@ -2511,3 +2563,40 @@ to 24 sinks, the clock gates sized by their load, the macros' clock pins
 moved to leaf buffers of the register tree, and the port registers' spread
 by the released rule. The limits are the released ones (insertion 350 ps,
 skew 80 ps).
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative is a new tape-out, so its flow places the spare clusters itself, after
+detailed placement and before the clock tree (``flow/spares.tcl``, settings in
+``derivative/lanes2/spares_settings.tcl``). The clusters have the released mix of fourteen
+cells and one TIELOx1 that ties all 30 inputs, and the names ``spare_NN_<label>``, numbered
+in 10 um bands from the south. The reach rule is measured as the spare check measures it,
+Manhattan from a cell's centre to the farthest cell of a cluster, for every row site, since
+the tree and repairs add cells later. In the plane turned by 45 degrees a reach of 15 um is a
+square, so the plan lays squares of 25 um, which leave 2 um for a cluster's spread, at the
+offset that needs the fewest, gives each the nearest point where a whole cluster fits, adds
+sites for row pieces left out and drops sites that no piece needs. The cells are legalized
+in place, and a cluster inside a region joins that region's group. The gates and ties are
+kept from repair and the flops are left free, because a kept flop stops the tree builder.
+Routing then connects the ties with everything else.
+
+The latest layout holds 54 clusters (810 cells). Every row site is within 14.53 um of a whole
+cluster and every placed cell within 14.47 um, so no box is waived. The spare check runs on
+the final layout with the derivative's own, empty waiver list. Once the derivative is signed
+off, the SHA-256 of its final DEF is committed as its taped-out base layers.
+
+Configuration
+~~~~~~~~~~~~~
+
+``signoff/velvetleaf_ime_lanes2.toml`` includes the derivative's locked limits as they are and
+its IR-drop feed points, generated from its final DEF like the released ones. It reads
+``design_lanes2.json`` (the patched sources and testbench under the build folder) and has the
+released modes, macros, inserted scan ports and crossings. Its faults plant each own check's
+fault on the derivative's layout: the clock tree, SLVT share (the lanes and the mask pipeline,
+because two lanes alone hold under 28% of the cells), scan flush, four-state reset, views,
+abstract, routing trial and spare check, and for the floorplan a tag-state macro turned, an APB
+pin moved east and two data pins traded across the lanes. The key table is mirrored here, so
+the turned macro is a tag-state macro of bank 1. The derivative is not a drop-in part, so it
+has no drop-in check. ``make PART=lanes2`` selects it, and ``make signoff`` signs it off after
+the released configurations.

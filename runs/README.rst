@@ -7,8 +7,9 @@ estimates; r06, r07, r10, r12, r14, r15, r16, r18, r19, r20, r21, r22 and r23 ar
 and r16, the second row of r19 and the last two rows of r20 are of the 1.2 GHz grade ``velvetleaf_ime_1200``, timed at 0.833 ns.
 The ECO rows of r20 are ECO1 on the routed layout of the row above them, the rows of r21 the spare cells on the
 ECO1 layouts of r20, and those of r22 ECO2 on the spare layouts of r21. The rows of r23 are the spare and
-ECO2 layouts of both grades from one clean checkout, the grade's spare layout packed by M2 tracks. Each run that
-decided something has a record beside this table.
+ECO2 layouts of both grades from one clean checkout, the grade's spare layout packed by M2 tracks. The rows of
+r24 are the two-lane derivative ``velvetleaf_ime_lanes2`` on the working build, its last row sign-off's. Each run
+that decided something has a record beside this table.
 
 .. list-table::
    :header-rows: 1
@@ -344,3 +345,43 @@ decided something has a record beside this table.
      - 0
      - 7,847
      - r23_release_1_4.rst
+   * - r24
+     - 09ba7da + ECO1 + ECO2 + LANES = 2
+     - first floorplan, timing repaired at placement; global route failed (GRT-0116, 2,859 nets across the tag-state row's south edge)
+     - +62.0
+     - 0
+     - -8.2
+     - failed
+     - 
+     - 4,561
+     - r24_lanes2_first_pass.rst
+   * - r24
+     - 09ba7da + ECO1 + ECO2 + LANES = 2
+     - clock channel and strip beside lane 0, routed
+     - +0.9
+     - 0
+     - +0.2
+     - 0
+     - 90
+     - 5,681
+     - r24_lanes2_first_pass.rst
+   * - r24
+     - 09ba7da + ECO1 + ECO2 + LANES = 2
+     - upper-half multiplexers in the lane columns, routed
+     - +40.8
+     - 0
+     - +4.1
+     - 0
+     - 103
+     - 5,523
+     - r24_lanes2_first_pass.rst
+   * - r24
+     - 09ba7da + ECO1 + ECO2 + LANES = 2
+     - macro moves clear of the rail ends: ``velvetleaf_ime_lanes2``, whole sign-off
+     - +132.1
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 5,589
+     - r24_lanes2_first_pass.rst

@@ -125,6 +125,24 @@ velvetleaf_ime_eco2,setup_slack_ns,0.125069
 velvetleaf_ime_eco2,synth_cells,37417
 velvetleaf_ime_eco2,timed_endpoints,37650
 velvetleaf_ime_eco2,wire_length_um,320797
+velvetleaf_ime_lanes2,bench_request_latency_cycles,2
+velvetleaf_ime_lanes2,bench_return_latency_cycles,12
+velvetleaf_ime_lanes2,bench_throughput_gbps,17.003
+velvetleaf_ime_lanes2,bench_workload_window_end_ns,9227.4
+velvetleaf_ime_lanes2,bench_workload_window_start_ns,5463.4
+velvetleaf_ime_lanes2,cell_area_um2,5589.23
+velvetleaf_ime_lanes2,core_area_um2,14283.9
+velvetleaf_ime_lanes2,die_area_um2,15023.4
+velvetleaf_ime_lanes2,excepted_endpoints,11444
+velvetleaf_ime_lanes2,exceptions,9
+velvetleaf_ime_lanes2,hold_slack_ns,0.01064
+velvetleaf_ime_lanes2,max_delays_ns,10.941
+velvetleaf_ime_lanes2,period_ns,0.941
+velvetleaf_ime_lanes2,power_mw,74.082
+velvetleaf_ime_lanes2,setup_slack_ns,0.132076
+velvetleaf_ime_lanes2,synth_cells,26072
+velvetleaf_ime_lanes2,timed_endpoints,29910
+velvetleaf_ime_lanes2,wire_length_um,221840
 velvetleaf_ime_spares,bench_request_latency_cycles,2
 velvetleaf_ime_spares,bench_return_latency_cycles,10
 velvetleaf_ime_spares,bench_throughput_gbps,34.006
