@@ -365,9 +365,11 @@ with its section Derivative velvetleaf_ime_lanes2.
      - minor
      - The plan expected about 24,700 synthesized and 36,000 placed cells.
        The trial synthesis counted 26,079 (each lane about 5,830 cells, the
-       half-beat registers 258 more), and the plan now gives that count by
-       unit, about 37,700 placed before the spares at the released ratio,
-       and the outline derived from it.
+       half-beat registers and the upper half's multiplexer about 390
+       more). The plan now gives that count by unit, about 37,700 placed
+       cells before the spares at the released ratio, and the outline
+       derived from it. The first routed layout placed 39,292 cells and
+       810 spares.
      - the size table of the derivative's trial synthesis (run r24)
    * - D3
      - A fault that shows only when a core reset lands while a beat's upper
