@@ -221,6 +221,11 @@ size (the SLVT fault), and the record. Both fault scripts were then generalized.
      - 6 of 6: ``scan_dropped_flop``, ``reset_off_output_gate``, ``slvt_lanes``,
        ``tag_macro_turned``, ``apb_pin_east``, ``pin_slices_swapped``
 
+The abstract check's slice rule was seen to fail once on a copy of the derivative's LEF with
+the pins of bits 64 and 128 traded (``FAIL bus mc_rsp_data bits 128 to 191 do not rise from
+west to east in the LEF``, beside the moved pins), as the floorplan check failed on the fault
+``pin_slices_swapped`` (``mc_rsp_data[64] outside lane 1``).
+
 The three own checks that miss are listed in signoff/pending. The faults that run only at a
 release (clock tree, views, abstract, routing trial, spare check) have not yet been planted on
 the derivative. Its figures are in runs/signoff.csv.
@@ -235,5 +240,15 @@ Left open
   abstract check passed on the same LEF.
 - The lane columns hold 53.6% and 53.5% since the multiplexers joined them after the widths
   were set.
-- The derivative's base layers are not yet held by a SHA-256, and it has no release run and no
-  hand-off package. Those belong to its second step, once its outline is locked as a goal.
+- The derivative's base layers are not yet held by a SHA-256 (the DEF of layout e is
+  4bff14f7...16481), and it has no release run and no hand-off package. Those belong to its
+  second step, once its outline is locked as a goal.
+
+Landing test
+------------
+
+``.ci/run`` on a fresh clone of commit ecfc37b with an empty home directory, on an otherwise
+idle machine, ran the three streams side by side: ``ci missed: none``, ``25 passed, 0 failed,
+of 25 steps``, in 10 min 16 s. The clone before it stopped at the derivative's bench, because a
+pending row keyed by the configuration named no check of the sign-off command; the rows are now
+the project's own.
