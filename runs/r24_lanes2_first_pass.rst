@@ -240,6 +240,11 @@ Left open
   abstract check passed on the same LEF.
 - The lane columns hold 53.6% and 53.5% since the multiplexers joined them after the widths
   were set.
+- The derivative's spare stage repeats parts of the released spare script (the cluster mix,
+  the fitting of a cluster into free sites, the ties), because the released script in
+  ``eco/spares/`` stays as it was signed off.
+- The tag state's logic is not held to a region and was placed mostly west of the tag-state
+  row, below the key table (median x 24 um), away from its macros. Timing met there.
 - The derivative's base layers are not yet held by a SHA-256 (the DEF of layout e is
   4bff14f7...16481), and it has no release run and no hand-off package. Those belong to its
   second step, once its outline is locked as a goal.
