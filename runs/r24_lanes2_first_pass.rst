@@ -227,8 +227,13 @@ west to east in the LEF``, beside the moved pins), as the floorplan check failed
 ``pin_slices_swapped`` (``mc_rsp_data[64] outside lane 1``).
 
 The three own checks that miss are listed in signoff/pending. The faults that run only at a
-release (clock tree, views, abstract, routing trial, spare check) have not yet been planted on
-the derivative. Its figures are in runs/signoff.csv.
+release were planted by hand, each on a copy of the layout, with the check run on the copy:
+``view_arc_moved``, ``abstract_moved_pin``, ``abstract_buried_pin`` and
+``spare_cluster_removed`` were caught. The two clock faults were not. Their released sinks have
+no BUFx4 leaf of their own here, so the build found no leaf, and with the sinks moved to a lane's
+clock gate and to two south input registers the delay cell raised the skew at SS only to
+77.7 ps (the check passed, with the parasitics it extracts itself). ``top_trial_narrow_gap`` was
+not tried, since the trial already fails. Its figures are in runs/signoff.csv.
 
 Left open
 ---------
@@ -245,6 +250,8 @@ Left open
   ``eco/spares/`` stays as it was signed off.
 - The tag state's logic is not held to a region and was placed mostly west of the tag-state
   row, below the key table (median x 24 um), away from its macros. Timing met there.
+- Both clock-tree faults of the release run are not caught on the derivative, whose skew keeps
+  more margin than the released grade's, so a delay cell on one leaf is not enough.
 - The derivative's base layers are not yet held by a SHA-256 (the DEF of layout e is
   4bff14f7...16481), and it has no release run and no hand-off package. Those belong to its
   second step, once its outline is locked as a goal.
