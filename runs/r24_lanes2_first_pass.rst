@@ -1,5 +1,5 @@
 r24 derivative velvetleaf_ime_lanes2: trial synthesis, outline and first full pass
-=================================================================================
+==================================================================================
 
 Release 1.5 starts the two-lane derivative (specification, section Derivative
 velvetleaf_ime_lanes2). This run took its sources from the frozen RTL with ECO1's, ECO2's
