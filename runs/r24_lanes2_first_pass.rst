@@ -261,6 +261,7 @@ Landing test
 
 ``.ci/run`` on a fresh clone of commit ecfc37b with an empty home directory, on an otherwise
 idle machine, ran the three streams side by side: ``ci missed: none``, ``25 passed, 0 failed,
-of 25 steps``, in 10 min 16 s. The clone before it stopped at the derivative's bench, because a
+of 25 steps``, in 10 min 16 s. A second clone, of commit bc9bee4 after the last changes to the
+derivative's settings and faults, gave the same in 10 min 9 s. The clone before it stopped at the derivative's bench, because a
 pending row keyed by the configuration named no check of the sign-off command; the rows are now
 the project's own.
