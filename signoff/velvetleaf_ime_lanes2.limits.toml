@@ -104,3 +104,11 @@ max = 13
 [[goal]]
 figure = "bench_request_latency_cycles"
 max = 3
+
+# outline from the trial synthesis: 53% starting utilization of the
+# scan-inserted cells and the seven macros gives a 2:1 die of
+# 173.340 x 86.670 um around a core of 169.020 x 84.510 um
+[[goal]]
+figure = "die_area_um2"
+min = 15022
+max = 15024
