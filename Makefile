@@ -41,6 +41,8 @@ FLOORPLAN_SCRIPT := flow/floorplan_$(PART).tcl
 FLOORPLAN_SETTINGS := derivative/$(PART)/floorplan_settings.tcl
 SPARES_SETTINGS := derivative/$(PART)/spares_settings.tcl
 PLACE_SETTINGS := derivative/$(PART)/place_settings.tcl
+CTS_SETTINGS := derivative/$(PART)/cts_settings.tcl
+ABSTRACT_OPTIONS := --widen-line-ends
 endif
 
 include tools/tools.mk

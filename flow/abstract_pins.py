@@ -11,6 +11,7 @@ parser.add_argument("--tech-lef", required=True)
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--lefs", required=True)
 parser.add_argument("--out", required=True)
+parser.add_argument("--widen-line-ends", action="store_true")
 arguments = parser.parse_args()
 
 
@@ -50,6 +51,9 @@ def read_spacing(path):
         if not rows:
             stop("no spacing for layer %s in %s" % (name, path))
         spacing[name] = max(value for least, value in rows) if obstructions_wide else min(value for least, value in rows)
+        line_end = re.search(r"ENDOFLINE\s+([0-9.]+)", body)
+        if line_end:
+            end_of_line[name] = nm(line_end.group(1))
     return spacing
 
 
@@ -59,6 +63,7 @@ def spacing_for(layer):
     return spacing_rules[layer]
 
 
+end_of_line = {}
 spacing_rules = read_spacing(arguments.tech_lef)
 
 try:
@@ -157,6 +162,46 @@ for pin_layer, region in strips.items():
     kept_wires[pin_layer] = wires.count()
     kept = (db.Region(obstructions[pin_layer]) - region) + wires
     kept.merge()
+
+    # The writer covers each pin's inner end with the landing of its via. Where that slab is
+    # thinner than a line end and stops over the last pin of a row, its end can lie in the pin's
+    # end-of-line keep-out, which the router flags. On request such a slab is widened over the
+    # pin's strip; abstracts already handed off are written without it.
+    widened = db.Region()
+    for name, shapes in pins.items() if arguments.widen_line_ends else ():
+        for layer_name, box in shapes:
+            if layer_name != pin_layer:
+                continue
+            space = spacing_for(layer_name)
+            upright = box.height() >= box.width()
+            if upright:
+                inner = box.top if box.bottom <= 0 else box.bottom
+                probe = db.Box(box.left, inner - 1, box.right, inner + 1)
+                mode = db.Polygon.TD_htrapezoids
+            else:
+                inner = box.right if box.left <= 0 else box.left
+                probe = db.Box(inner - 1, box.bottom, inner + 1, box.top)
+                mode = db.Polygon.TD_vtrapezoids
+            if (kept & db.Region(probe)).is_empty():
+                continue
+            for polygon in kept.each():
+                if not polygon.bbox().overlaps(probe):
+                    continue
+                for piece in polygon.decompose_trapezoids(mode):
+                    slab = piece.bbox()
+                    thickness = slab.height() if upright else slab.width()
+                    if not slab.overlaps(probe) or thickness >= end_of_line.get(pin_layer, 0):
+                        continue
+                    if upright:
+                        widened.insert(db.Box(min(slab.left, box.left - space), slab.bottom,
+                                              max(slab.right, box.right + space), slab.top))
+                    else:
+                        widened.insert(db.Box(slab.left, min(slab.bottom, box.bottom - space),
+                                              slab.right, max(slab.top, box.top + space)))
+    widened -= kept
+    if not widened.is_empty():
+        kept += widened
+        kept.merge()
     boxes = []
     for polygon in kept.each():
         for piece in polygon.decompose_trapezoids(db.Polygon.TD_htrapezoids):

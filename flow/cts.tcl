@@ -1,6 +1,6 @@
 source flow/corners.tcl
 read_corner_stage $::env(RESULTS_DIR)/$::env(CTS_START).odb $corner_names 0
-source flow/cts_settings.tcl
+source [expr {[info exists ::env(CTS_SETTINGS)] && $::env(CTS_SETTINGS) ne "" ? $::env(CTS_SETTINGS) : "flow/cts_settings.tcl"}]
 stage_hook read
 set block [ord::get_db_block]
 
@@ -102,15 +102,30 @@ foreach bterm [$block getBTerms] {
     set master [[$iterm getInst] getMaster]
     if {![$master isSequential] && ![regexp $port_buffer_pattern [$master getName]]} { set logic 1 }
   }
-  if {!$logic} continue
+
+  # An input whose register or buffer stands far from its pin gets a buffer at the pin as well
+  # where the settings give a reach, since a top times the pin's wire through the view's tables.
+  set far 0
+  if {!$logic && [info exists port_buffer_reach] && [$bterm getIoType] eq "INPUT"} {
+    lassign [$bterm getFirstPinLocation] found pin_x pin_y
+    foreach iterm $terms {
+      lassign [$iterm getAvgXY] found load_x load_y
+      if {abs($load_x - $pin_x) + abs($load_y - $pin_y) > $port_buffer_reach * [$block getDbUnitsPerMicron]} { set far 1 }
+    }
+  }
+  if {!$logic && !$far} continue
   set port [get_ports [$bterm getName]]
   set name port_[regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
-  if {[$bterm getIoType] eq "INPUT"} {
+  if {$far} {
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -net [get_nets -of_objects $port] -buffer_cell $port_buffer_master -buffer_name $name -net_name $name \
+      -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]]
+  } elseif {[$bterm getIoType] eq "INPUT"} {
     insert_buffer -net [get_nets -of_objects $port] -buffer_cell $port_buffer_master -buffer_name $name -net_name $name
   } else {
     insert_buffer -load_pins $port -buffer_cell $port_buffer_master -buffer_name $name -net_name $name
   }
-  puts "cts: buffer at port [$bterm getName]"
+  puts "cts: buffer at port [$bterm getName][expr {$far ? " beside its pin" : ""}]"
 }
 
 # Each clock gate moves to the middle of the registers that it drives, so that its weak output

@@ -98,7 +98,8 @@ $(PNR_DIR)/5_1_spares.odb: $(PNR_STAMPS)/spares.sum
 	$(call pnr_stage,spares)
 $(PNR_DIR)/5_1_spares.def: $(PNR_DIR)/5_1_spares.odb ;
 
-$(PNR_STAMPS)/cts.sum: $(PNR_DIR)/$(CTS_START).odb $(FLOW_CORNERS) flow/cts_settings.tcl flow/cts.tcl $(PNR_CTS_HOOK) FORCE ; $(stamp)
+CTS_SETTINGS ?= flow/cts_settings.tcl
+$(PNR_STAMPS)/cts.sum: $(PNR_DIR)/$(CTS_START).odb $(FLOW_CORNERS) $(sort flow/cts_settings.tcl $(CTS_SETTINGS)) flow/cts.tcl $(PNR_CTS_HOOK) FORCE ; $(stamp)
 $(PNR_DIR)/6_1_cts.odb: $(PNR_STAMPS)/cts.sum
 	$(call pnr_hooked_stage,cts,$(PNR_CTS_HOOK))
 
@@ -156,10 +157,16 @@ $(VIEWS_DIR)/$(TOP)_%.lib: $(PNR_DIR)/6_final.odb $(VIEWS_DIR)/$(TOP).spef $(VIE
 # The abstract writer takes each pin's own wiring as an obstruction and its bloat joins those of
 # neighbouring pins, so every pin lay under one, whatever its bloat factor.
 # A router that takes an obstruction as another net's metal cannot reach such a pin.
-$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/$(TOP)_tt.lib $(PNR_DIR)/6_final.def flow/abstract_pins.py
+ABSTRACT_OPTIONS ?=
+$(PNR_STAMPS)/abstract_options.txt: FORCE
+	@mkdir -p $(dir $@)
+	@echo '$(ABSTRACT_OPTIONS)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/$(TOP)_tt.lib $(PNR_DIR)/6_final.def flow/abstract_pins.py $(PNR_STAMPS)/abstract_options.txt
 	@test -n "$(PYTHON_EXE)" || { echo "abstract pins: FAIL PYTHON_EXE names no Python with the klayout module"; exit 1; }
 	$(PYTHON_EXE) flow/abstract_pins.py --lef $(VIEWS_DIR)/$(TOP)_raw.lef --tech-lef $(firstword $(KIT_LEFS)) \
-	  --def $(PNR_DIR)/6_final.def --lefs "$(KIT_LEFS)" --out $@
+	  --def $(PNR_DIR)/6_final.def --lefs "$(KIT_LEFS)" --out $@ $(ABSTRACT_OPTIONS)
 
 $(VIEWS_DIR)/$(TOP).v: $(PNR_DIR)/6_final.v
 	cp $< $@
