@@ -59,19 +59,20 @@ from = ["u_cfg.cross_slverr", "u_cfg.cross_rdata"]
 reason = "held stable while the acknowledge is high; the APB side loads them only after its synchronized acknowledge rises"
 
 # faults of the own checks, each on the derivative's own layout
-# The lane registers hang on larger leaf buffers than the delay cell's outline, so the faults
-# delay the leaf in front of a lane's clock gate, and the one of two south input registers.
+# A delay cell in one leaf adds about 50 ps, which the derivative's skew margin nearly absorbs
+# where the leaf is not already late. The skew fault therefore delays a configuration leaf and the
+# buffer in front of it, and the port fault a leaf that holds two output registers of the bands.
 [[fault]]
 name = "clock_leaf_delay_cell"
-build = "env PNR_DIR=build/velvetleaf_ime_lanes2/pnr FAULT_SINKS='g_lane*.u_lane.g_gate*' openroad -no_splash -exit tests/faults/clock_tree_delay_cell.tcl"
+build = "env PNR_DIR=build/velvetleaf_ime_lanes2/pnr FAULT_SINKS='u_cfg.*' FAULT_LEVELS=2 openroad -no_splash -exit tests/faults/clock_tree_delay_cell.tcl"
 command = "make PART=lanes2 check_clock_tree"
-says = "func SS clk misses"
+says = "func SS clk misses insertion, skew"
 needs = ["build/velvetleaf_ime_lanes2/pnr/6_final.def"]
 release = true
 
 [[fault]]
 name = "port_register_delay_cell"
-build = "env PNR_DIR=build/velvetleaf_ime_lanes2/pnr FAULT_SINKS='u_tag_state.*_e1*' openroad -no_splash -exit tests/faults/clock_tree_delay_cell.tcl"
+build = "env PNR_DIR=build/velvetleaf_ime_lanes2/pnr FAULT_SINKS='u_key_pipe.rsp_*e10*' openroad -no_splash -exit tests/faults/clock_tree_delay_cell.tcl"
 command = "make PART=lanes2 check_clock_tree"
 says = "port registers: latest"
 needs = ["build/velvetleaf_ime_lanes2/pnr/6_final.def"]

@@ -42,6 +42,19 @@ if {$chosen eq ""} { puts "no clock leaf drives only $sinks"; exit 1 }
 puts "delay cell at [$chosen getName] ([[$chosen getMaster] getName]), [llength $loads] registers"
 $chosen swapMaster [[ord::get_db] findMaster $delay_cell]
 
+# with more levels, the buffers of the leaf's outline in front of it are swapped as well
+set levels [expr {[info exists ::env(FAULT_LEVELS)] ? $::env(FAULT_LEVELS) : 1}]
+for {set level 1} {$level < $levels} {incr level} {
+  set driver [[[$chosen findITerm A] getNet] getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $leaf_buffer} {
+    puts "no buffer of the leaf's outline $level levels in front of it"
+    exit 1
+  }
+  set chosen [$driver getInst]
+  puts "delay cell at [$chosen getName], $level levels in front"
+  $chosen swapMaster [[ord::get_db] findMaster $delay_cell]
+}
+
 # a new file renamed over the layout, so that a linked copy of it keeps the original
 write_def $layout.fault
 file rename -force $layout.fault $layout
