@@ -151,25 +151,46 @@ SIGNOFF_GRADES := $(if $(filter file,$(origin GRADE)),- 1200,$(or $(GRADE),-))
 SIGNOFF_ECOS := $(if $(filter file,$(origin ECO)),- $(ECOS),$(or $(ECO),-))
 
 # The derivatives follow the grades, unless GRADE or ECO picks one configuration; PART=lanes2
-# signs off the derivative alone.
+# signs off the derivative alone, and a derivative's sign-off is followed by its release run.
 PARTS := lanes2
 SIGNOFF_PARTS := $(or $(PART),$(if $(filter file,$(origin GRADE)),$(if $(filter file,$(origin ECO)),$(PARTS))))
 ifneq ($(PART),)
 SIGNOFF_GRADES :=
 endif
+
+# Each grade and each derivative is a stream of its own, and the streams run side by side with
+# SIGNOFF_JOBS checks each, every stream into its log. The released grade's views come first,
+# since the other grade's drop-in check reads them.
+SIGNOFF_LOG_DIR := build/signoff_logs
 signoff:
-	@status=0; \
+	@rm -rf $(SIGNOFF_LOG_DIR); mkdir -p $(SIGNOFF_LOG_DIR); status=0; \
+	$(if $(filter 1200,$(SIGNOFF_GRADES)),$(MAKE) --no-print-directory released_views > $(SIGNOFF_LOG_DIR)/released_views.log 2>&1 \
+	  || { tail -20 $(SIGNOFF_LOG_DIR)/released_views.log; exit 1; };) \
 	for grade in $(SIGNOFF_GRADES); do \
-	  for eco in $(SIGNOFF_ECOS); do \
-	    echo "== signoff GRADE=$${grade#-} ECO=$${eco#-}"; \
-	    $(MAKE) --no-print-directory GRADE=$${grade#-} ECO=$${eco#-} signoff_config || status=1; \
-	  done; \
+	  ( for eco in $(SIGNOFF_ECOS); do \
+	      echo "== signoff GRADE=$${grade#-} ECO=$${eco#-}"; \
+	      if $(MAKE) --no-print-directory GRADE=$${grade#-} ECO=$${eco#-} signoff_config; then verdict=passed; else verdict=failed; fi; \
+	      echo "$$verdict GRADE=$${grade#-} ECO=$${eco#-}" >> $(SIGNOFF_LOG_DIR)/grade$${grade#-}.result; \
+	    done > $(SIGNOFF_LOG_DIR)/grade$${grade#-}.log 2>&1 ) & \
 	done; \
 	for part in $(SIGNOFF_PARTS); do \
-	  echo "== signoff PART=$$part"; \
-	  $(MAKE) --no-print-directory PART=$$part signoff_config || status=1; \
+	  ( echo "== signoff PART=$$part"; \
+	    if $(MAKE) --no-print-directory PART=$$part signoff_config && $(MAKE) --no-print-directory PART=$$part release_config; \
+	    then verdict=passed; else verdict=failed; fi; \
+	    echo "$$verdict PART=$$part" > $(SIGNOFF_LOG_DIR)/part_$$part.result ) > $(SIGNOFF_LOG_DIR)/part_$$part.log 2>&1 & \
 	done; \
-	exit $$status
+	wait; \
+	for log in $(SIGNOFF_LOG_DIR)/*.log; do cat $$log; done; \
+	cat $(SIGNOFF_LOG_DIR)/*.result; \
+	expected=$$(( $(words $(SIGNOFF_GRADES)) * $(words $(SIGNOFF_ECOS)) + $(words $(SIGNOFF_PARTS)) )); \
+	passed=$$(cat $(SIGNOFF_LOG_DIR)/*.result | grep -c '^passed '); \
+	echo "signoff: $$passed of $$expected configurations passed"; \
+	test $$passed -eq $$expected
+
+# a derivative's release run, with the release bars, into the folder that its hand-off reads
+.PHONY: release_config
+release_config: signoff/$(CONFIG).power.toml
+	signoff run signoff/$(CONFIG).toml --release -j $(SIGNOFF_JOBS) --out $(HANDOFF_SIGNOFF)
 
 # a grade's drop-in check reads the released grade's abstract
 .PHONY: released_views

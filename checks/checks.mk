@@ -14,9 +14,9 @@ ifneq ($(filter spares eco2,$(ECO)),)
 OWN_CHECKS += check_spare_cells check_base_layers
 endif
 
-# a new part places its own clusters; its base layers are held only once it is signed off
+# a new part places its own clusters, and its signed-off layout is its taped-out base layers
 ifneq ($(PART),)
-OWN_CHECKS += check_spare_cells
+OWN_CHECKS += check_spare_cells check_base_layers
 endif
 
 # Each check judges the final layout or netlist, or the latest stage until the flow has made

@@ -24,4 +24,10 @@ $(PART_SRC)/patched.sum: $(BUILD)/stamps/part_sources.sum
 	cd $(PART_SRC) && sha256sum rtl/*.sv tb/*.sv > patched.sum
 
 $(filter $(PART_SRC)/%,$(RTL_FILES)): $(PART_SRC)/patched.sum ;
+
+# The signed-off layout's base layers are taped out. A rebuilt final DEF must equal it, or the
+# final stage fails and nothing after it reads the layout.
+BASE_LAYERS_SUMS := $(PART_DIR)/base_layers.sha256
+SPARES_CONFIG := $(CONFIG)
+SPARES_DEF := $(PNR_DIR)/6_final.def
 endif

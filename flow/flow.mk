@@ -116,6 +116,7 @@ ifeq ($(ECO),)
 $(PNR_STAMPS)/final.sum: $(PNR_DIR)/6_3_eco.odb $(FLOW_CORNERS) flow/route_settings.tcl flow/finish.tcl $(PNR_ROUTE_HOOK) FORCE ; $(stamp)
 $(PNR_DIR)/6_final.odb: $(PNR_STAMPS)/final.sum
 	$(call pnr_hooked_stage,finish,$(PNR_ROUTE_HOOK))
+	$(if $(PART),@$(MAKE) --no-print-directory PART=$(PART) check_base_layers || { rm -f $@; exit 1; })
 endif
 $(PNR_DIR)/6_final.v $(PNR_DIR)/6_final.spef: $(PNR_DIR)/6_final.odb ;
 

@@ -18,12 +18,15 @@ handoff_comma := ,
 
 .PHONY: handoff handoff_config handoff_signed_inputs
 
-# The released part of each grade is its latest ECO. GRADE= or GRADE=1200 picks one grade, and
-# ECO= the grade's own layout.
+# The released part of each grade is its latest ECO, followed by the derivatives. GRADE= or
+# GRADE=1200 picks one grade, ECO= the grade's own layout, and PART=lanes2 the derivative alone.
 HANDOFF_ECO = $(if $(filter file,$(origin ECO)),$(lastword $(ECOS)),$(or $(ECO),-))
 handoff:
 	@for grade in $(SIGNOFF_GRADES); do \
 	  $(MAKE) --no-print-directory GRADE=$${grade#-} ECO=$(patsubst -,,$(HANDOFF_ECO)) handoff_config || exit 1; \
+	done
+	@for part in $(SIGNOFF_PARTS); do \
+	  $(MAKE) --no-print-directory PART=$$part handoff_config || exit 1; \
 	done
 
 # sign-off makes these; the hand-off never runs it
@@ -97,7 +100,7 @@ handoff_config: $(PNR_DIR)/6_final.gds views $(HANDOFF_SDCS) $(HANDOFF_TIMING) $
 	@grep '^views match: [0-9]* failed' $(HANDOFF_WORK)/views_match.log
 	@$(call handoff_put,$(HANDOFF_WORK)/views_match.log,reports/views_match.log,the Liberty views against the routed block at SS$(handoff_comma) TT and FF)
 	@$(call handoff_put,doc/handoff.rst,doc/handoff.rst,how the views$(handoff_comma) the abstract and the drop-in part were checked)
-	@$(call handoff_put,doc/integration.rst,doc/integration.rst,integration notes of both grades)
+	@$(call handoff_put,doc/integration.rst,doc/integration.rst,integration notes of every part)
 
 # the packaged abstract against the layout it stands for
 	@$(MAKE) --no-print-directory check_abstract_match ABSTRACT_LEF=$(HANDOFF_PACKAGE)/lef/$(CONFIG).lef

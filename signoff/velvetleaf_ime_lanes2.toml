@@ -158,10 +158,18 @@ release = true
 
 [[fault]]
 name = "top_trial_narrow_gap"
-build = "tclsh tests/faults/top_trial_narrow_gap.tcl"
+build = "env TRIAL_SETTINGS=derivative/lanes2/top_trial_settings.tcl FAULT_GAP=2.436 tclsh tests/faults/top_trial_narrow_gap.tcl"
 command = "make PART=lanes2 check_top_trial"
 says = "M5 tracks for"
 needs = ["build/velvetleaf_ime_lanes2/pnr/views/velvetleaf_ime.lef"]
+release = true
+
+[[fault]]
+name = "base_layers_fill_moved"
+build = "env PNR_DIR=build/velvetleaf_ime_lanes2/pnr tclsh tests/faults/base_layers_fill_moved.tcl"
+command = "make PART=lanes2 check_base_layers"
+says = "not the taped-out"
+needs = ["build/velvetleaf_ime_lanes2/pnr/6_final.def"]
 release = true
 
 [[fault]]

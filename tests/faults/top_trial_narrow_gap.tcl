@@ -1,7 +1,8 @@
 # deliberate test bug: the trial top's instances stand 2.4 um apart, well below the least gap of
 # the integration notes, so a channel has too few tracks for its APB and scan nets
 set settings [expr {[info exists ::env(TRIAL_SETTINGS)] ? $::env(TRIAL_SETTINGS) : "checks/top_trial_settings.tcl"}]
-set gap_um 2.400
+# a part of another width names a gap that keeps its pitch on the track grid
+set gap_um [expr {[info exists ::env(FAULT_GAP)] ? $::env(FAULT_GAP) : 2.400}]
 
 set file [open $settings]
 set text [read $file]
