@@ -56,8 +56,16 @@ the release.
    * - ``velvetleaf_ime_1200``, release 1.2
      - ``make GRADE=1200 ECO= handoff``
      - ``build/velvetleaf_ime_1200/handoff/velvetleaf_ime_1200/``
+   * - ``velvetleaf_ime_lanes2``, two lanes, release 1.5
+     - ``make PART=lanes2 handoff``
+     - ``build/velvetleaf_ime_lanes2/handoff/velvetleaf_ime_lanes2/``
 
-``make handoff`` alone packs both grades of release 1.4.
+``make handoff`` alone packs both grades of release 1.4 and the two-lane
+part of release 1.5. The two-lane part is a part of its own, with its own
+outline and pins, and not a drop-in for the four-lane slot, so its package
+holds no drop-in check. Its base layers are those of its own final layout,
+whose SHA-256 is committed (Velvetleaf-IME specification, section Derivative
+velvetleaf_ime_lanes2, Spare cells).
 
 The base layers of release 1.4 are those of each grade's spare layout, whose
 GDS the spare package holds. The SHA-256 of the spare layout's DEF is
@@ -422,6 +430,22 @@ pins on each instance. A router or checker that takes an obstruction as
 another net's metal finds no clear access to a pin inside one, which held for
 713 pins, and this trial does not show how such a tool fares. On the release
 1.1 LEF the top routed clean.
+
+The two-lane part's trial places its four instances 181.056 um apart (gap
+7.716 um, the least above the released gap that keeps the pitch on the M5
+track grid). On its first LEF the router left one M5 end-of-line marker at
+``mc_rsp_data[255]``, the last return pin, 0.1 um from the core's east edge
+(run r24). The writer covers each pin's inner end with the landing of its via,
+and over that pin the landing was a slab 23 nm tall that ended flush with the
+pin, so the slab's end fell within the pin's end-of-line keep-out. Other pitches
+only moved the marker to another instance's last pin. The derivative's abstract
+step therefore widens a slab thinner than the layer's end-of-line width over the
+pin's strip where it ends above a pin (``--widen-line-ends``), and the trial on
+that LEF is clean (run r25). The released abstracts are written without the
+option, as they were handed off, since it would change a few dozen of their
+obstruction rectangles at row ends where their trials show no marker. The
+derivative's fault narrows its gap to 2.436 um, which keeps its pitch on the
+grid.
 
 Drop-in check
 -------------

@@ -6,7 +6,9 @@ which the SoC places four times side by side, one instance per pair of LPDDR5X
 channels, between the controllers on the south and the coherent fabric on the
 north. It comes in two speed grades that fit the same slot (section Speed
 grades). The function, ports and registers are given in the Velvetleaf-IME
-specification and the Velvetleaf-IME interface specification.
+specification and the Velvetleaf-IME interface specification. Release 1.5 adds
+``velvetleaf_ime_lanes2``, a part with two lanes in an outline of its own for
+an SoC whose channel pairs need half the bandwidth (section Two-lane part).
 
 The figures in these notes are read from the routed layout of
 ``velvetleaf_ime`` in release 1.1, run r14, its whole sign-off, its LEF
@@ -727,3 +729,172 @@ The fabric must keep these rules:
   ``rst_n`` is asserted, including requests that the block took at the two
   edges before the reset took effect, and ignores ``fab_rsp_valid`` while
   ``rst_n`` is asserted.
+
+Two-lane part
+-------------
+
+``velvetleaf_ime_lanes2`` is a new part, not a drop-in for the four-lane
+slot. It has the ports, registers and rules of ``velvetleaf_ime`` with the
+function of release 1.4, two cipher lanes at ``clk`` 0.941 ns, a smaller
+outline and pin positions of its own. Its package is built by ``make
+PART=lanes2 handoff`` (Velvetleaf-IME hand-off views and their checks). The
+figures below are from run r25, whose final DEF the clean build of release
+1.5 rebuilt byte for byte.
+
+Function at the ports
+~~~~~~~~~~~~~~~~~~~~~
+
+``mc_rsp_ready`` is high at the first edge out of a core reset and at every
+other edge after it, so the part takes one return beat every two cycles
+(17.0 GB/s at 0.941 ns). A beat taken at an edge reaches the fabric 11
+cycles later. A beat presented while ``mc_rsp_ready`` is low waits one edge,
+so it leaves at most 12 cycles after its first presentation. The request path
+is that of the four-lane part (2 cycles). The controller's rules above hold
+unchanged, with ``mc_rsp_ready`` paced this way (Velvetleaf-IME interface
+specification, section Parts).
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The macro is a rectangle of 173.340 x 86.670 um with the long edges north and
+south, and the core is inset as in the four-lane part (2.16 um east and west,
+1.08 um north and south). The rules for R0 and MY of section Outline and
+orientation apply. Every pin is a 0.024 x 0.300 um rectangle at the die edge,
+on the M5 tracks on the long edges and on the M4 tracks on the short ones.
+Each south pin whose name with ``fab_`` in place of ``mc_`` names a north pin
+sits at that pin's x offset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge, layer
+     - place (um, R0)
+   * - ``fab_req_*`` (56), ``mc_req_*`` (56)
+     - north, south, M5
+     - x 39.996 to 84.348
+   * - ``rst_n``, ``clk``, ``mc_rsp_ready``
+     - south, M5
+     - x 85.692, 86.652, 87.612
+   * - ``fab_rsp_valid``, ``_tag``, ``_last``, ``_err`` and their ``mc_rsp_*`` twins
+     - north, south, M5
+     - x 88.572 to 98.172
+   * - lane 0: ``fab_rsp_data``, ``mc_rsp_data`` bits 0 to 63 and 128 to 191
+     - north, south, M5
+     - x 123.852 to 144.684
+   * - lane 1: the same buses, bits 64 to 127 and 192 to 255
+     - north, south, M5
+     - x 150.156 to 171.084
+   * - ``apb_*`` (83), ``apb_clk`` lowest
+     - west, M4
+     - y 2.076 to 33.564, 0.384 um apart
+   * - ``scan_in``, ``scan_out`` (20 each), ``scan_en``
+     - east, M4
+     - y 3.132 to 84.444
+
+Inside a lane's range bit b of the lower half and bit b of the upper half
+alternate from west to east: lane 0 has ``[0]``, ``[128]``, ``[1]``,
+``[129]`` up to ``[63]``, ``[191]``, and lane 1 ``[64]``, ``[192]`` up to
+``[127]``, ``[255]``. Each 64-bit slice rises from west to east, but the
+whole bus does not, so a controller or fabric port that presents the bus in
+plain order must cross its bits in the channel. The lane columns stand
+above their pins, and every slice is matched north to south.
+
+Instance pitch
+~~~~~~~~~~~~~~
+
+The routing trial of run r25 placed four instances in R0 181.056 um apart
+(a gap of 7.716 um, the least above 7.68 um that keeps the pitch on the
+0.048 um M5 track grid), with the chip's M8 straps over the blocks and
+nothing of the chip over a block. The router routed it in full on M2 to M7
+with no marker. At the busiest cut of a channel 124 nets use 124 of 493
+tracks (M3 28 to 34, M5 62 to 69, M7 28 or 29), so 369 stay free. A smaller
+gap has not been tried.
+
+Clocks
+~~~~~~
+
+``clk`` enters at the centre of the south edge (x 86.652 um, M5) and
+``apb_clk`` at the lowest APB pin of the west edge (y 2.076 um, M4), with
+the periods of section Clock entry and latency. The project's clock script
+measured on the routed layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - insertion (ps)
+     - skew (ps)
+     - port registers from the mean (ps)
+     - ``clk`` max / min in the views (ps)
+     - ``apb_clk`` max / min in the views (ps)
+   * - SS
+     - 258.3
+     - 52.1
+     - 30.5
+     - 242.3 / 130.0
+     - 86.0 / 77.7
+   * - TT
+     - 187.3
+     - 39.7
+     - 24.1
+     - 180.1 / 92.6
+     - 64.6 / 57.4
+   * - FF
+     - 148.4
+     - 35.4
+     - 20.4
+     - 145.7 / 71.2
+     - 52.3 / 45.8
+
+The views state the latency for a rising edge at 0 ps input transition, as
+in the four-lane part, and the minimum is a tag-state macro's clock pin. With
+the constraints' drivers, sign-off measured the mean clock arrival at the
+registers at 226.8, 164.0 and 129.3 ps for ``clk`` and 109.3, 77.6 and
+60.1 ps for ``apb_clk`` (SS, TT, FF). The port budgets of section Timing at
+the ports count from that mean, with the same delays, drivers and loads.
+
+Timing and hold margin
+~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off met setup with +121.0 ps at SS in ``func`` and hold with the 8 ps
+hold uncertainty in both modes at every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - worst hold slack (ps)
+     - SS
+     - TT
+     - FF
+   * - inside the block, ``func`` and ``shift``
+     - +30.0
+     - +17.0
+     - +10.0
+   * - from an input port, ``func``
+     - +90.0
+     - +66.4
+     - +33.7
+   * - to an output port, ``func``
+     - +71.1
+     - +41.9
+     - +42.3
+
+The views agree with the block's own timing within 2.6 ps on every port arc
+at every corner, with the locked drivers and loads as well as with ideal
+ports. With a driver their hold arcs read up to 2.1 ps early
+(``fab_req_addr[26]`` at FF), so a top that times hold from the views should
+keep 3 ps of hold margin at the block's inputs. The rule for flat timing in
+section Hold margin holds as well: a flat run should show +4.0 to +6.0 ps on
+the worst path inside an instance at FF, and every path inside an instance
+must stay at 0 ps or more.
+
+Scan, resets and power
+~~~~~~~~~~~~~~~~~~~~~~
+
+The part has the same 20 chains and ports as the four-lane part. Chain 0
+holds 87 flops on ``apb_clk``, and chains 1 to 19 hold 284 or 285 flops on
+``clk``. A core reset must last at least 48 ``clk`` cycles, as in the
+released grade. Sign-off estimated 74.0 mW at TT over the bench's workload,
+with 1.90% of static IR drop from the M7 straps.
+

@@ -2520,9 +2520,24 @@ The mask pipeline and ``ime_cfg`` are held to the spine above the tag-state
 row and east of the key table (x 37.410 to 119.768, y 42.704 to 85.590). The
 tag state, the request path, the key table's logic, the rest of the key pipe
 and the APB slave are not held to a region. The APB slave is placed below the
-key table, beside its pins. Each macro has the released 2 um keep-out, and
-the clock tree stage moves macros by less than half a micron in x onto the
-M5 tracks, as in the released part.
+key table, beside its pins.
+
+The tag state's logic is left free on purpose. The placer already puts its read
+data registers (the E3 copies of k0, mask and k1, 192 flops) in the channels
+of their macro pairs, beside the read pins (median x 51, 81 and 112 um), and
+the upper half-beat registers in the lane columns. The cells west of the row
+(median x 16 to 27 um) are the 256 tag-valid flags, the shadow tags and
+their gates and the tag compare, which the request path in the spine writes
+and the returning tags read. On the routed layout every path into or out of
+the tag state, the macros' read data into the lanes' E4 stage among them,
+has at least 238 ps of setup slack at SS, against the block's worst of
+121 ps. A region beside the macros could therefore gain no timing, and it
+would take the valid flags away from the request path that writes them (run
+r25).
+
+Each macro has the released 2 um keep-out, and the clock tree stage moves
+macros by less than half a micron in x onto the M5 tracks, as in the released
+part.
 
 Pins
 ~~~~
@@ -2554,15 +2569,40 @@ keep the released bands on the east edge.
 The power grid follows the released rules (M1 and M2 rails, M5 and M6
 straps at a 5.4 um pitch, M7 straps at a 10 um pitch as the supply pins).
 
+The last return pin, ``mc_rsp_data[255]``, stands 0.1 um from the core's east
+edge. The abstract writer covers each pin's inner end with the landing of its
+via, and over that pin the landing was a slab 23 nm tall that ended flush
+with the pin, inside the pin's end-of-line keep-out (0.048 um ahead and
+0.024 um aside on M5). The routing trial of four instances flagged it, and
+other instance pitches only moved the marker to another instance's last pin
+(run r24). The derivative's abstract step therefore widens a slab thinner
+than the layer's end-of-line width over the pin's strip where it ends above a
+pin. The released abstracts are written without that option, as they were
+handed off.
+
 Clock tree
 ~~~~~~~~~~
 
-The clock tree follows the released scripts and settings: the root buffer
-at the ``clk`` pin in the south centre, M5 clock wires, leaf clusters of up
-to 24 sinks, the clock gates sized by their load, the macros' clock pins
-moved to leaf buffers of the register tree, and the port registers' spread
-by the released rule. The limits are the released ones (insertion 350 ps,
-skew 80 ps).
+The clock tree follows the released script with a settings file of its own
+(``derivative/lanes2/cts_settings.tcl``): the root buffer at the ``clk`` pin
+in the south centre, M5 clock wires, leaf clusters of up to 24 sinks and the
+macros' clock pins moved to leaf buffers of the register tree. The limits are
+the released ones (insertion 350 ps, skew 80 ps, port registers within 40 ps
+of the mean arrival). Two settings differ.
+
+Each clock gate is sized up until the rising edge at its output is within
+35 ps at SS, where the released part stops at 50 ps. In the first layout lane
+0's gates met 50 ps at the smallest size and reached 56 ps once routed. Each
+then took 45 ps where the next size takes 32 ps, lane 0's E1 to E4 branches
+came last of all, and its E1 port registers stood 40.5 ps after the mean
+arrival (run r24).
+
+Every input whose register or buffer stands more than 20 um from its pin gets
+a BUFx2 beside the pin, ahead of the tree. The tag and request inputs
+otherwise run up to 105 um of wire to their first cell, mostly a hold buffer.
+A top drives that wire through the view's input tables, which timed it up to
+5.4 ps apart from the block with the locked port drivers (run r24). 97 inputs
+take such a buffer.
 
 Spare cells
 ~~~~~~~~~~~
@@ -2583,8 +2623,11 @@ Routing then connects the ties with everything else.
 
 The latest layout holds 54 clusters (810 cells). Every row site is within 14.53 um of a whole
 cluster and every placed cell within 14.47 um, so no box is waived. The spare check runs on
-the final layout with the derivative's own, empty waiver list. Once the derivative is signed
-off, the SHA-256 of its final DEF is committed as its taped-out base layers.
+the final layout with the derivative's own, empty waiver list.
+
+The SHA-256 of the signed-off final DEF stands in ``derivative/lanes2/base_layers.sha256`` as
+the taped-out base layers. The final stage compares a rebuilt DEF with it and fails, deleting
+its database, when they differ, and the base-layer check repeats the comparison at sign-off.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -2595,8 +2638,17 @@ its IR-drop feed points, generated from its final DEF like the released ones. It
 released modes, macros, inserted scan ports and crossings. Its faults plant each own check's
 fault on the derivative's layout: the clock tree, SLVT share (the lanes and the mask pipeline,
 because two lanes alone hold under 28% of the cells), scan flush, four-state reset, views,
-abstract, routing trial and spare check, and for the floorplan a tag-state macro turned, an APB
-pin moved east and two data pins traded across the lanes. The key table is mirrored here, so
-the turned macro is a tag-state macro of bank 1. The derivative is not a drop-in part, so it
-has no drop-in check. ``make PART=lanes2`` selects it, and ``make signoff`` signs it off after
-the released configurations.
+abstract, routing trial, spare check and base layers, and for the floorplan a tag-state macro
+turned, an APB pin moved east and two data pins traded across the lanes. The key table is
+mirrored here, so the turned macro is a tag-state macro of bank 1. The derivative is not a
+drop-in part, so it has no drop-in check.
+
+A delay cell in place of one leaf buffer adds about 50 ps, and the derivative's skew margin
+absorbs most of it wherever the leaf is not already late. Its skew fault therefore swaps a leaf
+of ``ime_cfg`` registers and the buffer in front of it, and its port fault the leaf of two band
+output registers (``rsp_last_e10`` and ``rsp_tag_e10[7]``), which then stand 58.9 ps after the
+mean arrival (run r25).
+
+``make PART=lanes2`` selects the derivative. ``make signoff`` signs off each grade and the
+derivative in streams of their own, side by side, and follows the derivative's sign-off with
+its release run, which its hand-off reads. ``make handoff`` packs it after the grades.
