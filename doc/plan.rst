@@ -248,8 +248,9 @@ Return path
      - south input registers (data, tag, last, err, valid)
    * - E2
      - n + 1
-     - both tag-state banks sample the read address ``tag[6:0]``. The tag's
-       valid flag is registered. A last beat clears its tag's flag.
+     - the tag's bank (``tag[7]``) samples the read address ``tag[6:0]``,
+       and the other bank is not read. The tag's valid flag is registered. A
+       last beat clears its tag's flag.
    * - E3
      - n + 2
      - read data (mask, k0, k1, 192 bits) registered in the spine after the
@@ -440,8 +441,10 @@ with ``ce_in`` set, ``we_in`` set writes ``wd_in`` and ``rd_out`` holds,
 and ``we_in`` clear loads ``rd_out`` with the word at ``addr_in``. Without
 ``ce_in``, ``rd_out`` holds.
 
-Both banks of the tag state are read at each beat's E2 and the bank select
-discards one. A write goes only to the bank of its tag. Each macro gets at
+Only the bank of a beat's tag is read at its E2, and the bank select at E3
+takes that bank's words. The read enable of the other bank's three macros
+stays low, because a read that no output uses still costs the macros' read
+energy. A write goes only to the bank of its tag. Each macro gets at
 most one write per edge, because one request is accepted per cycle and the
 k0, k1 and mask writes of different requests go to different macros. The
 outcome where a read and a write meet on one address is given in the
@@ -2274,6 +2277,38 @@ twelve runs and all twelve are in use:
   11 from first presentation with ``mc_rsp_ready`` high or 12 with it low,
   and at the end of the ``traffic`` runs four lines whose first beat is
   presented while ``mc_rsp_ready`` is low and whose second while it is high.
+
+One fault of the tag state cannot be seen with two lanes: a macro whose read
+clock is inverted (``ime_sram_tag.sv`` line 11). The macros are read only at
+the E2 edge of a beat's lower half (``read_e1``, ``ime_tag_state.sv`` line
+117), and a beat is taken only at an edge where ``mc_rsp_ready`` is high,
+which two lanes make every other edge (``ready_q``, lines 64, 69 and 80).
+Reads of one macro therefore come at least two edges apart. A read on the
+falling edge half a cycle early sees the same enable and address, because
+the E1 registers hold them for the whole cycle, and the same words, because
+the write at the following rising edge reaches neither read and the write at
+the edge before reaches both. Its data still waits for the E3 register
+(lines 290 to 296), which samples it one edge after the read and before the
+next read of that macro can change it. No legal input sequence reads one
+macro at adjacent edges, since the controller must wait for
+``mc_rsp_ready`` and ``scan_en`` is held at 0 in functional operation
+(interface specification, sections Returns and plaintext and East edge).
+It therefore survives the derivative's mutant check. The four-lane
+parts take a beat at every edge, and their mutant check catches the same
+fault (run r23).
+
+The read enables of the tag-state macros follow the rule of section Memories:
+only the bank of the beat's tag is read, at the E2 of a lower half. A mutant
+that holds bank 0's enable high at every such beat (``ime_tag_state.sv``
+line 205) changes only reads that no output uses, so it costs read energy
+and no port sees it. The bench cannot hold the enables to the rule, because
+the sign-off command runs a bench only on the design's ports and fails one
+that reaches inside it. A probe outside the project that did so passed all
+twelve runs on the derivative's sources and failed all twelve with that
+mutant in place (``ERROR cycle 131: tag-state macro 0 of bank 0: ren_in = 1
+at edge 132, expected 0``). The released bench, which is locked, has no such
+check either, and the same mutant survives in every configuration. It stays
+a listed survivor.
 
 Size
 ~~~~
