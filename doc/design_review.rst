@@ -355,9 +355,10 @@ with its section Derivative velvetleaf_ime_lanes2.
      - ``LANES`` = 2 and any fix of its path are the derivative's own patch,
        applied after ECO1's and ECO2's to its copy of the sources under its
        build folder. ``rtl/`` does not change.
-     - the eight released DEFs rebuilt on the working build after the
-       derivative's flow changes, each equal to its committed or released
-       SHA-256 (run r24)
+     - the eight released DEFs rebuilt on the working build after each
+       change to the shared flow (runs r24 and r25) and in the clean build of
+       all nine configurations, each equal to its committed or released
+       SHA-256 (run r26)
    * - D2
      - The plan's 33,000 placed cells came from a lane estimate of 8,000
        cells, where the released synthesis measured about 5,650 a lane and
@@ -370,7 +371,8 @@ with its section Derivative velvetleaf_ime_lanes2.
        cells before the spares at the released ratio, and the outline
        derived from it. The first routed layout placed 39,292 cells and
        810 spares.
-     - the size table of the derivative's trial synthesis (run r24)
+     - the size table of the derivative's trial synthesis (run r24), and the
+       closed layout's 39,068 placed cells with the spares (runs r25 and r26)
    * - D3
      - A fault that shows only when a core reset lands while a beat's upper
        half waits in its south register needs a directed case, and the plan
@@ -383,7 +385,8 @@ with its section Derivative velvetleaf_ime_lanes2.
        acceptance and from first presentation. The plan lists each changed
        line.
      - the derivative's twelve bench runs, and a scratch RTL with
-       ``mc_rsp_ready`` high in every cycle, which fails them (run r24)
+       ``mc_rsp_ready`` high in every cycle, which fails them (run r24); the
+       same runs in the clean build's sign-off and release run (run r26)
    * - D4
      - A beat accepted at edge t leaves at t + 11, and a beat first presented
        while ``mc_rsp_ready`` is low waits one cycle more, 12 cycles from the
@@ -392,7 +395,8 @@ with its section Derivative velvetleaf_ime_lanes2.
      - The plan and the interface specification state 11 cycles from
        acceptance and 12 from first presentation, and the testbench checks
        both exactly.
-     - the derivative's testbench and its return latency figure (run r24)
+     - the derivative's testbench and its return latency figure (runs r24
+       and r26)
    * - D5
      - A pair of x16 channels at 4266 MT/s peaks at 17.06 GB/s, and the
        derivative gives 17.003 GB/s.
@@ -400,7 +404,7 @@ with its section Derivative velvetleaf_ime_lanes2.
      - The plan gives the throughput as 99.6% of that peak, as the four-lane
        part's 34.006 GB/s is of a pair at 8533 MT/s. The goal stays at
        17.0 GB/s, the lower end of the requirements.
-     - the workload run's throughput figure (run r24)
+     - the workload run's throughput figure (runs r24 and r26)
    * - D6
      - Each lane column carries two slices 128 bits apart (lane 0 bits 63:0
        and 191:128). A pin script that put bits 127:0 side by side under
@@ -413,7 +417,9 @@ with its section Derivative velvetleaf_ime_lanes2.
        figures come from the derivative's testbench.
      - the floorplan and abstract checks on the derivative's layout and LEF,
        and the fault ``pin_slices_swapped`` (bits 64 and 128 traded), which
-       the floorplan check fails (run r24)
+       the floorplan check fails (run r24); the same checks on the closed
+       layout and its packaged LEF, and the fault in its sign-off runs (run
+       r26)
 
 Section Speed grade 1200 of the Velvetleaf-IME specification requires the
 grade to be a drop-in part, with the LEF pins of ``velvetleaf_ime`` shape for

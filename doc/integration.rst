@@ -817,7 +817,7 @@ Clocks
 ``clk`` enters at the centre of the south edge (x 86.652 um, M5) and
 ``apb_clk`` at the lowest APB pin of the west edge (y 2.076 um, M4), with
 the periods of section Clock entry and latency. The project's clock script
-measured on the routed layout:
+measured on the routed layout, with sign-off's extraction:
 
 .. list-table::
    :header-rows: 1
@@ -829,21 +829,21 @@ measured on the routed layout:
      - ``clk`` max / min in the views (ps)
      - ``apb_clk`` max / min in the views (ps)
    * - SS
-     - 258.3
-     - 52.1
-     - 30.5
+     - 264.4
+     - 55.0
+     - 32.0
      - 242.3 / 130.0
      - 86.0 / 77.7
    * - TT
-     - 187.3
-     - 39.7
-     - 24.1
+     - 193.2
+     - 42.4
+     - 25.5
      - 180.1 / 92.6
      - 64.6 / 57.4
    * - FF
-     - 148.4
-     - 35.4
-     - 20.4
+     - 154.6
+     - 37.2
+     - 21.6
      - 145.7 / 71.2
      - 52.3 / 45.8
 

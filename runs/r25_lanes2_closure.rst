@@ -16,7 +16,7 @@ stood at 246 to 256 ps. Every gate of lane 0 was an ICGx1 and every gate of lane
 The clock script sizes a gate up until its output edge meets 50 ps at the placed estimate, and
 lane 0's gates met it at the smallest size but reached 56 ps once routed. An ICGx1 took 45 ps
 where an ICGx2 takes 32 ps. The derivative's clock-tree settings now aim at 35 ps. Lane 0's
-gates came out as ICGx2, and its E1 registers stand 30.5 ps after the mean.
+gates came out as ICGx2, and its E1 registers stand 32.0 ps after the mean.
 
 **Views, 5.4 ps with the locked drivers.** The ports that differed most (``mc_rsp_tag[4]``,
 ``fab_req_kid[5]``, ``mc_rsp_tag[3]``, ``fab_req_tag[5]``) each drove 12 to 17 fF of wire to a
@@ -52,12 +52,12 @@ into or out of the tag state, its macros included, has at least 238.8 ps of setu
    * - figure
      - r24
      - r25
-   * - clock script at SS: insertion, skew, port registers
+   * - clock script at SS, sign-off's extraction: insertion, skew, port registers
      - 278.3, 62.4, **40.5** ps
-     - 258.3, 52.1, 30.5 ps
+     - 264.4, 55.0, 32.0 ps
    * - clock script at TT, FF: port registers
      - 
-     - 24.1, 20.4 ps
+     - 25.5, 21.6 ps
    * - views, largest difference
      - **5.4 ps**
      - 2.6 ps
@@ -92,7 +92,7 @@ Faults
 A delay cell in place of one leaf buffer adds about 50 ps, and in r24 neither clock fault found
 a leaf late enough for that to break a limit. The skew fault now swaps a leaf of ``ime_cfg``
 registers and the BUFx4 in front of it (the fault script's ``FAULT_LEVELS``), and the clock
-script then reads 439.6 ps of insertion and 233.3 ps of skew at SS. The port fault swaps the
+script, on a copy of the layout with its own extraction, then reads 439.6 ps of insertion and 233.3 ps of skew at SS. The port fault swaps the
 leaf of two band output registers, which then stand 58.9 ps after the mean. The routing trial's
 fault set the gap to 2.4 um, which puts the derivative's pitch off the track grid, so the trial
 stopped at its row check. It now names 2.436 um (``FAULT_GAP``), and the trial fails with
