@@ -3,13 +3,14 @@ Layout runs
 
 Each row is one run of the flow on the full design. Setup figures are at SS with 5% OCV
 and 28 ps of uncertainty, hold figures at FF. Figures before routing are the flow's own
-estimates; r06, r07, r10, r12, r14, r15, r16, r18, r19, r20, r21, r22, r23 and r25 are sign-off's extraction and timing. Runs r15
+estimates; r06, r07, r10, r12, r14, r15, r16, r18, r19, r20, r21, r22, r23, r25 and r26 are sign-off's extraction and timing. Runs r15
 and r16, the second row of r19 and the last two rows of r20 are of the 1.2 GHz grade ``velvetleaf_ime_1200``, timed at 0.833 ns.
 The ECO rows of r20 are ECO1 on the routed layout of the row above them, the rows of r21 the spare cells on the
 ECO1 layouts of r20, and those of r22 ECO2 on the spare layouts of r21. The rows of r23 are the spare and
 ECO2 layouts of both grades from one clean checkout, the grade's spare layout packed by M2 tracks. The rows of
-r24 are the two-lane derivative ``velvetleaf_ime_lanes2`` on the working build, its last row sign-off's, and the row of
-r25 its closed layout, sign-off's. Each run
+r24 are the two-lane derivative ``velvetleaf_ime_lanes2`` on the working build, its last row sign-off's, and the rows of
+r25 and r26 its closed layout, sign-off's, r26 from the clean build of release 1.5, which also
+rebuilt the eight released layouts byte for byte. Each run
 that decided something has a record beside this table.
 
 .. list-table::
@@ -396,3 +397,13 @@ that decided something has a record beside this table.
      - 0
      - 5,507
      - r25_lanes2_closure.rst
+   * - r26
+     - 09ba7da + ECO1 + ECO2 + LANES = 2
+     - clean build of b9fe9d1: ``velvetleaf_ime_lanes2``, whole sign-off and release run
+     - +121.0
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 5,507
+     - r26_release_1_5.rst

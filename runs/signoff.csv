@@ -66,11 +66,11 @@ velvetleaf_ime_1200_eco2,exceptions,9
 velvetleaf_ime_1200_eco2,hold_slack_ns,0.011147
 velvetleaf_ime_1200_eco2,max_delays_ns,10.833
 velvetleaf_ime_1200_eco2,period_ns,0.833
-velvetleaf_ime_1200_eco2,power_mw,105.345
-velvetleaf_ime_1200_eco2,setup_slack_ns,0.077044
+velvetleaf_ime_1200_eco2,power_mw,105.344
+velvetleaf_ime_1200_eco2,setup_slack_ns,0.077126
 velvetleaf_ime_1200_eco2,synth_cells,37898
 velvetleaf_ime_1200_eco2,timed_endpoints,37650
-velvetleaf_ime_1200_eco2,wire_length_um,328585
+velvetleaf_ime_1200_eco2,wire_length_um,328599
 velvetleaf_ime_1200_spares,bench_request_latency_cycles,2
 velvetleaf_ime_1200_spares,bench_return_latency_cycles,10
 velvetleaf_ime_1200_spares,bench_throughput_gbps,38.415
@@ -84,11 +84,11 @@ velvetleaf_ime_1200_spares,exceptions,9
 velvetleaf_ime_1200_spares,hold_slack_ns,0.011147
 velvetleaf_ime_1200_spares,max_delays_ns,10.833
 velvetleaf_ime_1200_spares,period_ns,0.833
-velvetleaf_ime_1200_spares,power_mw,105.345
-velvetleaf_ime_1200_spares,setup_slack_ns,0.0779
+velvetleaf_ime_1200_spares,power_mw,105.344
+velvetleaf_ime_1200_spares,setup_slack_ns,0.077904
 velvetleaf_ime_1200_spares,synth_cells,39013
 velvetleaf_ime_1200_spares,timed_endpoints,37650
-velvetleaf_ime_1200_spares,wire_length_um,328524
+velvetleaf_ime_1200_spares,wire_length_um,328532
 velvetleaf_ime_eco1,bench_request_latency_cycles,2
 velvetleaf_ime_eco1,bench_return_latency_cycles,10
 velvetleaf_ime_eco1,bench_throughput_gbps,34.006
@@ -130,19 +130,19 @@ velvetleaf_ime_lanes2,bench_return_latency_cycles,12
 velvetleaf_ime_lanes2,bench_throughput_gbps,17.003
 velvetleaf_ime_lanes2,bench_workload_window_end_ns,9227.4
 velvetleaf_ime_lanes2,bench_workload_window_start_ns,5463.4
-velvetleaf_ime_lanes2,cell_area_um2,5589.23
+velvetleaf_ime_lanes2,cell_area_um2,5506.69
 velvetleaf_ime_lanes2,core_area_um2,14283.9
 velvetleaf_ime_lanes2,die_area_um2,15023.4
 velvetleaf_ime_lanes2,excepted_endpoints,11444
 velvetleaf_ime_lanes2,exceptions,9
-velvetleaf_ime_lanes2,hold_slack_ns,0.01064
+velvetleaf_ime_lanes2,hold_slack_ns,0.009987
 velvetleaf_ime_lanes2,max_delays_ns,10.941
 velvetleaf_ime_lanes2,period_ns,0.941
-velvetleaf_ime_lanes2,power_mw,74.082
-velvetleaf_ime_lanes2,setup_slack_ns,0.132076
+velvetleaf_ime_lanes2,power_mw,73.9603
+velvetleaf_ime_lanes2,setup_slack_ns,0.120994
 velvetleaf_ime_lanes2,synth_cells,26072
 velvetleaf_ime_lanes2,timed_endpoints,29910
-velvetleaf_ime_lanes2,wire_length_um,221840
+velvetleaf_ime_lanes2,wire_length_um,224273
 velvetleaf_ime_spares,bench_request_latency_cycles,2
 velvetleaf_ime_spares,bench_return_latency_cycles,10
 velvetleaf_ime_spares,bench_throughput_gbps,34.006
