@@ -330,6 +330,17 @@ grades in the same way. The spare cells are tied off and connect to no port,
 and ECO2's paths run from registers to the error register inside the block,
 so neither step adds a path to or from a port.
 
+The two-lane part's views were checked the same way on its closed layout (run
+r25, and in the release run of r26). Its tag and request inputs first ran up
+to 105 um of wire to their first cell, and with the locked drivers the views
+differed from the block by up to 5.4 ps in setup (``mc_rsp_tag[4]`` at SS,
+run r24). Each input whose first cell stands more than 20 um from its pin now
+has a buffer beside the pin (specification, section Derivative
+velvetleaf_ime_lanes2, Clock tree), and the largest difference is 2.6 ps
+(``fab_req_addr[26]`` in setup at FF). Its hold arcs read up to 2.1 ps early,
+so a top that times hold from its views should keep 3 ps of margin at its
+inputs.
+
 The views of run r08 were written with the router's joint-input timing on and
 failed the check at SS (setup 8.1 ps early at ``apb_psel``, hold 5.6 ps late
 at ``mc_req_ready``) and in the locked context at TT. Run r09 records the
