@@ -174,6 +174,11 @@ What was not run
   derivative was packed.
 - CI ran on a clean clone of commit 7a80013 with an empty home directory: 25 of 25 steps
   passed in 10 min 18 s, partly beside the last sign-off of this build.
-- The record writes runs/signoff.csv in the clone, so the package's MANIFEST.tsv names a work
-  tree with that one file changed. The file is committed after this run as the clone wrote it.
-  Every row of the nine configurations was compared with its run's report and agrees.
+- The record writes runs/signoff.csv in the clone, so the first package's MANIFEST.tsv named a
+  work tree with that one file changed. The file is committed after this run as the clone wrote
+  it, and every row of the nine configurations was compared with its run's report and agrees.
+- The clone was then moved to commit 8fb56b6, which changes only documents, runs/ and the
+  README, and ``make PART=lanes2 handoff`` packed the derivative again in the same build folder
+  (3 min 41 s, nothing rebuilt), so that the package carries the final integration and
+  hand-off notes. Its MANIFEST.tsv names 8fb56b6 with a clean work tree, and its views check,
+  abstract check and routing trial pass again.
