@@ -165,6 +165,87 @@ Every own check passed on every configuration. On the derivative the clock scrip
 differed from the block by 2.6 ps at most, and the routing trial of four instances on its LEF
 was clean.
 
+The shipped parts in detail
+---------------------------
+
+The figures of the three shipped parts below come from the own checks in the stream logs of
+this build (``build/signoff_logs/``) and from the items of each sign-off report. Every figure of
+the two released parts equals the one that r23 recorded for the same DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - figure
+     - ``velvetleaf_ime_eco2``
+     - ``velvetleaf_ime_1200_eco2``
+     - ``velvetleaf_ime_lanes2``
+   * - hold at TT (``func``)
+     - +18.2 ps
+     - +16.7 ps
+     - +17.0 ps
+   * - clock script, insertion SS / TT / FF (``func``)
+     - 309.0 / 229.7 / 185.7 ps
+     - 279.1 / 201.0 / 159.2 ps
+     - 264.4 / 193.2 / 154.6 ps
+   * - clock script, insertion at SS in ``shift``
+     - 322.3 ps
+     - 288.6 ps
+     - 278.3 ps
+   * - clock script, skew SS / TT / FF
+     - 76.8 / 62.0 / 54.2 ps
+     - 73.6 / 51.1 / 40.8 ps
+     - 55.0 / 42.4 / 37.2 ps
+   * - clock script, port registers from the mean at SS / TT / FF
+     - 33.0 / 24.0 / 19.3 ps
+     - 17.6 / 13.6 / 13.0 ps
+     - 32.0 / 25.5 / 21.6 ps
+   * - sign-off port skew of ``clk`` at SS, ``func`` / ``shift``
+     - 32.5 of 47.0 / 43.2 of 500 ps
+     - 23.8 of 41.6 / 44.9 of 500 ps
+     - 31.6 of 47.0 / 31.6 of 500 ps
+   * - SLVT share of the instances with a function
+     - 1.12% of 55,521
+     - 6.05% of 55,932
+     - 0.27% of 39,068
+   * - views against the block, largest arc difference, latency
+     - 4.5 ps, 0.1 ps
+     - 4.5 ps, 0.7 ps
+     - 2.6 ps, 0.1 ps
+   * - scan flush
+     - 20 chains, 87 and 365 or 366 flops, all pass
+     - 20 chains, 87 and 365 to 367 flops, all pass
+     - 20 chains, 87 and 284 or 285 flops, all pass
+   * - spare cells
+     - 93 clusters, 1,395 cells, farthest 19.57 um in the waived channel, 9 used
+     - 82 clusters, 1,230 cells, farthest 18.71 um in the waived channel, 63 cells up to
+       16.74 um on the SRAM's pin edge, 9 used
+     - 54 clusters, 810 cells, farthest 14.47 um, no waiver, none used
+   * - routing trial of four instances
+     - pitch 199.920 um, 124 of 489 tracks between instances, 0 markers
+     - the same
+     - pitch 181.056 um, 124 of 493 tracks, 0 markers
+   * - drop-in check against the grade's release 1.2 LEF
+     - 775 pins, 811 shapes, 0 failed
+     - the same
+     - (not a drop-in part)
+   * - IR drop VDD / VSS
+     - 1.57 / 1.49%
+     - 1.77 / 1.68%
+     - 1.90 / 1.86%
+   * - mutants, control set
+     - 30 of 30, 19 of 20
+     - 30 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+   * - lines, branches covered
+     - 301 of 301, 75 of 76
+     - 301 of 301, 75 of 76
+     - 324 of 324, 82 of 82
+   * - frozen items, nets rerouted
+     - 7 of 7 against the spare layout, 18 (at most 36)
+     - 7 of 7 against the spare layout, 18 (at most 36)
+     - (no frozen table)
+
 What was not run
 ----------------
 
