@@ -13,6 +13,87 @@ layout and views are the same. The figures of ``velvetleaf_ime_1200`` are from
 run r19. The LEF abstract opens its pins to a top's router, and a routing
 trial of four instances checks that.
 
+Building
+--------
+
+Every make target builds ``velvetleaf_ime`` in ``build/``. ``GRADE=1200`` selects the 1.2 GHz
+grade in ``build/velvetleaf_ime_1200/`` (``design_1200.json``,
+``signoff/velvetleaf_ime_1200.toml``). ``ECO=eco1``, ``ECO=spares`` or ``ECO=eco2`` selects a
+later layout of the grade in the folder of that name under the grade's, each made from the one
+before it (``design_eco1.json`` or ``design_1200_eco1.json``, ``signoff/velvetleaf_ime_eco1.toml``
+or ``signoff/velvetleaf_ime_1200_eco1.toml``, and so on). ``make ECO=spares spare_plan`` prints
+the spare script's planned sites without placing anything. ``PART=lanes2`` selects the
+derivative in ``build/velvetleaf_ime_lanes2/`` (``design_lanes2.json``,
+``signoff/velvetleaf_ime_lanes2.toml``), built from the frozen sources with ECO1's, ECO2's and
+its own patches in ``derivative/lanes2/``, with its own floorplan and a stage that places its
+spare clusters before the clock tree. It takes no ``GRADE`` or ``ECO``. ``make PART=lanes2
+signoff_config`` builds and signs it off, and ``make PART=lanes2 release_config`` makes its
+release run.
+
+The test command ``make ci`` runs three streams side by side, one for each build folder, each
+writing its log to ``build/ci_logs/``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - configuration
+     - steps
+   * - ``velvetleaf_ime``
+     - the reference model's tests; the sign-off command's function group on the RTL (lock,
+       design, bench, mutants, coverage); synthesis and its equivalence proof; the flow to
+       placement and the proof of the placed netlist; the early sign-off on the placed
+       layout; the floorplan and scan targets; the bench of ECO1 and of ECO2 on their
+       patched RTL (lock, design, bench)
+   * - ``velvetleaf_ime_1200``
+     - the same steps but the model's tests
+   * - ``velvetleaf_ime_lanes2``
+     - lock, design and bench on the derivative's patched sources; synthesis and its
+       equivalence proof; the flow to placement; the early sign-off on the placed layout;
+       the floorplan and scan targets
+
+The spare layouts run ECO1's sources. Every step counts, and any miss fails the test.
+
+The release is built by these commands, in this order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - command
+     - result
+   * - ``make signoff``
+     - for each grade, every stage to GDS and the views, the whole sign-off and the project's
+       own checks, then the same for the grade's ECO1, spare and ECO2 layouts, each made from
+       the one before; for the derivative the same, followed by its release run with the
+       release bars and every fault. The two grades and the derivative run as three streams
+       side by side, each with ``SIGNOFF_JOBS`` checks at once and its log in
+       ``build/signoff_logs/``, after the released grade's views, which the other grade's
+       drop-in check reads: nine configurations. ``GRADE=`` or ``GRADE=1200`` picks one
+       grade, ``ECO=`` with nothing, ``eco1``, ``spares`` or ``eco2`` one of its
+       configurations, and ``PART=lanes2`` the derivative
+   * - ``signoff run signoff/velvetleaf_ime_spares.toml --release --out build/spares/signoff_release``
+     - the release bars and every fault, on that build
+   * - ``signoff run signoff/velvetleaf_ime_eco2.toml --release --out build/eco2/signoff_release``
+     - the same for ECO2
+   * - the same two for ``velvetleaf_ime_1200_spares`` and ``velvetleaf_ime_1200_eco2``, with
+       ``--out`` in ``build/velvetleaf_ime_1200/spares/`` and ``build/velvetleaf_ime_1200/eco2/``
+     - the same for the grade
+   * - ``make handoff``
+     - the packages of release 1.4 in ``build/eco2/handoff/velvetleaf_ime_eco2/`` and
+       ``build/velvetleaf_ime_1200/eco2/handoff/velvetleaf_ime_1200_eco2/``, each from its
+       release run (``ECO=eco1`` packs a grade's release 1.3 layout, ``ECO=`` its release 1.2
+       layout), and the derivative's package of release 1.5 in
+       ``build/velvetleaf_ime_lanes2/handoff/velvetleaf_ime_lanes2/`` (``PART=lanes2`` alone)
+
+``SIGNOFF_ARGS=--record`` makes ``make signoff`` write the run's figures to runs/signoff.csv.
+``make views`` writes the LEF abstract, the Liberty views at SS, TT and FF, the final netlist
+and the SPEF that they were written from into the configuration's ``pnr/views/``. ``make
+check_top_trial`` routes four instances from the LEF abstract alone. ECO1, the spare cells
+and ECO2 are described in the Velvetleaf-IME specification, sections ECO1: key-table lock,
+Spare cells and ECO2: read-only registers refuse writes, and what an integrator needs to pick
+a part in the Velvetleaf-IME integration notes.
+
 Packages
 --------
 

@@ -2462,6 +2462,13 @@ between the halves in both lanes. In the first layout these stood in the
 spine, up to 112 um from the lane registers that they drive, and the gates'
 branches of the clock tree started 95 um from their registers (run r24).
 
+.. image:: layout_lanes2.png
+   :width: 480
+   :alt: routed layout of the derivative: the key table and the tag-state row in the spine west, lane 0, the key-pipe bands and lane 1 east
+
+The picture is the signed-off layout of run r25, whose DEF run r26 rebuilt
+byte for byte.
+
 The tree builder places no buffer inside a region, so the lanes' leaf
 buffers need free rows next to them. A channel of 18 sites (0.972 um) between
 lane 0 and the band column, and a strip of 4 um between the mask pipeline's

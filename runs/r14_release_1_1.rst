@@ -90,5 +90,6 @@ channels), and it ran in 3.4 s.
      - 48 (r13)
      - 0
 
-Unchanged weaknesses are listed in the README. The trial leaves timing,
-crosstalk, the M9 grid and IR drop at the top unjudged.
+Unchanged weaknesses are listed in the Velvetleaf-IME release notes, section
+Release 1.1. The trial leaves timing, crosstalk, the M9 grid and IR drop at
+the top unjudged.

@@ -383,4 +383,5 @@ Left open
   above then passed.
 - No run of this build wrote figures to runs/signoff.csv. The record check passed on
   the rows that r21 and r22 wrote.
-- The weaknesses carried over from r21, r22 and release 1.3 are listed in the README.
+- The weaknesses carried over from r21, r22 and release 1.3 are listed in the
+  Velvetleaf-IME release notes, sections Release 1.4 and Release 1.3.
