@@ -54,8 +54,8 @@ of its own, so it is a new part and not a drop-in for the four-lane slot (Velvet
 integration notes, section Two-lane part). Its first layouts are recorded in r24 and the
 closure of its own checks, faults and base layers in r25.
 
-The released parts are unchanged. The changes to shared files leave their layouts byte for
-byte as they were:
+The released parts are unchanged. The changes to the files that every part uses leave their
+layouts byte for byte as they were:
 
 - the clock-tree stage reads a settings file per configuration. The derivative's file sets a
   35 ps slew aim for clock gates and buffers every input whose first cell lies more than
@@ -68,7 +68,7 @@ byte as they were:
 - ``make signoff`` runs the two grades and the derivative as three streams side by side, and
   follows the derivative with its release run. ``make handoff`` packs the derivative too,
 - the specification had said that both tag-state banks are read at each beat. The RTL of
-  every part reads only the tag's bank, and sections Return path (E2) and Memories of the
+  every part reads only the tag's bank, and sections Return path and Memories of the
   specification now say so.
 
 One fresh clone of commit b9fe9d1 (run r26) ran one ``make signoff SIGNOFF_ARGS=--record``
@@ -138,7 +138,9 @@ What stays weak or open in the derivative, though no target misses:
   taken at every other edge. ``ime_tag_state.sv:205`` (bank 0's read enable held high) changes
   only reads that no output uses, and the sign-off command runs the bench on the ports alone,
   so no bench check can hold the read enables to the rule. A probe outside the project that
-  did so caught it. The released bench, which is locked, lacks that check too (specification,
+  did so caught it. The released bench, which is locked, lacks that check too, and the
+  four-lane parts' surviving control mutant is the same fault. It had been argued equivalent
+  (Release 1.2), but it changes the read enables, which no port shows (specification,
   section Derivative velvetleaf_ime_lanes2, Sources and testbench),
 - the derivative's views read its hold arcs up to 2.1 ps early, so a top that times hold from
   them should keep 3 ps of margin at its inputs (Velvetleaf-IME hand-off views and their
@@ -154,6 +156,9 @@ What stays weak or open in the derivative, though no target misses:
   cell adds about 50 ps and the tree's margin absorbs most of it elsewhere,
 - the routing trial has not tried a gap below 7.716 um, and judges routing with the project's
   router alone, as for the released parts,
+- the hold of ``scan_en`` in shift was not read apart. It is bounded by the worst shift hold
+  path, +10.0 ps at FF. The worst shift setup path starts at ``scan_en``, +3.639 ns at SS
+  (r26),
 - the size estimate of about 24,700 synthesized and 36,000 placed cells did not hold.
   Synthesis counted 26,079 cells with the macros (r24), and the layout places 39,068 (r26)
   (specification, section Derivative velvetleaf_ime_lanes2, Size),
@@ -172,8 +177,9 @@ the spare layouts ``velvetleaf_ime_spares`` and ``velvetleaf_ime_1200_spares``, 
 ones taped out (specification, section Spare cells).
 
 - Spare cells: 93 clusters (1,395 cells) in the released grade and 82 (1,230) in the grade,
-  each of 14 spare cells and a tie cell. No cell is moved or resized, and the spare layouts
-  reroute 180 nets (at most 186) and 157 (at most 164). No spare flop is on a scan chain.
+  each of 14 spare cells and a tie cell. The spare layouts add 1,395 cells (at most 1,395)
+  and 1,230 (at most 1,230), move or resize none, and reroute 180 nets (at most 186) and 157
+  (at most 164) (r23). No spare flop is on a scan chain.
 - ECO2: a metal-only change built from nine spares of one cluster. No cell or fill cell is
   added, removed, moved or resized (specification, section ECO2: read-only registers refuse
   writes).
@@ -202,6 +208,11 @@ layers under the frozen check's ``base_layers``. signoff/pending was empty.
 
 What stays weak in release 1.4, though no target misses:
 
+- clock skew at SS stays close to its limit of 80 ps: 76.8 ps on ``velvetleaf_ime_eco2`` and
+  73.6 ps on ``velvetleaf_ime_1200_eco2`` (r23, r26), with hold at FF of +10.9 and +11.1 ps,
+- the hold of ``scan_en`` in shift was not read apart on the spare and ECO2 layouts. It is
+  bounded by the worst shift hold path, +10.9 and +11.1 ps at FF, and the worst shift setup
+  path starts at ``scan_en``, +3.258 and +3.442 ns at SS (r23, r26),
 - the reach rule is waived where no free site lies within 15 um. In the channel under the
   key-table SRAM, 125 cells of the released grade are up to 19.57 um from a whole cluster and
   61 of the grade up to 18.71 um. On the SRAM's pin edge in the grade, 63 cells are up to
@@ -240,8 +251,8 @@ flow scripts and configurations of release 1.2 stay as they were. The change is 
 patches in ``eco/eco1/``, which ``make`` applies to a copy of the sources under each grade's
 build folder, and as a layout script that patches the routed database: 18 cells in the free
 sites of a window beside ``u_cfg`` (the lock flop, 15 gates and 2 hold buffers), the lock flop
-on a ``clk`` scan chain through ``u_cfg`` and an ungated leaf, and only the 39 or 40 touched
-nets routed again. The goals set from the patch before its first layout allowed at most 24
+on a ``clk`` scan chain through ``u_cfg`` and an ungated leaf, and only the touched nets
+routed again, 39 in the released grade and 40 in the grade (r20). The goals set from the patch before its first layout allowed at most 24
 cells added and 76 nets rerouted, and none moved or resized. The lock flop joins chain 14
 (366 flops) in the released grade and chain 13 (367 flops) in the grade. No other cell moved
 or changed its master. The frozen check of each ECO
@@ -401,7 +412,7 @@ What stays weak or open at release 1.2, though no target misses:
   margin at the block's inputs (Velvetleaf-IME hand-off views and their checks, section
   Results).
 - The hold of ``scan_en`` in shift was not read apart on ``velvetleaf_ime_1200``. It is at
-  least +11.1 ps (FF), the worst shift hold path of any start.
+  least +11.1 ps (FF), the worst shift hold path of any start (r19).
 - The memory macros have typical-only views, so power, IR drop and every path through them
   are estimates.
 - The scan flush measures each chain's length and polarity, not the order of its flops.
@@ -624,109 +635,77 @@ access to a pin inside one, which held for 713 pins. Release 1.1 replaces that L
 Figures that changed between releases
 -------------------------------------
 
-The tables give only the target figures of the four-lane grades that changed from one
-release to the next, each with its run. Releases 1.3 and 1.4 ship the ECO layouts of each
-grade (``velvetleaf_ime_eco1`` and ``velvetleaf_ime_1200_eco1`` in 1.3,
-``velvetleaf_ime_eco2`` and ``velvetleaf_ime_1200_eco2`` in 1.4), so their columns hold the
-figures of those layouts. Targets that a release added without a figure before them (the
-drop-in part, the ECO size, the spare cells) are not listed. Release 1.5 measured the
-released parts again in r26 on the same DEFs, and none of their figures changed.
+The tables give the target figures of the four-lane parts that changed from one layout of a
+grade to the next, each with the runs that measured it. Releases 1.0 to 1.2 ship one DEF of
+``velvetleaf_ime``, release 1.3 the ECO1 layouts and releases 1.4 and 1.5 the ECO2 layouts,
+which r26 measured again on the same DEFs. Targets that a release added without a figure before
+them (the drop-in part, the ECO size, the spare cells) are not listed, and the pin access of
+the LEF, which changed in release 1.1, is given in that section.
 
 .. list-table:: ``velvetleaf_ime``, 0.941 ns
    :header-rows: 1
-   :widths: 20 16 16 16 16 16
+   :widths: 28 24 24 24
 
    * - figure
-     - 1.0
-     - 1.1
-     - 1.2
-     - 1.3
-     - 1.4
-   * - LEF pins under an obstruction of their layer
-     - 775 of 775 (r12)
-     - 0 of 775 (r14)
-     - not counted, abstract check passed (r19)
-     - not counted, abstract check passed (r20)
-     - not counted, abstract check passed (r23)
-   * - routing trial, rule-check markers
-     - 48 with the release 1.0 LEF (r13)
-     - 0 (r14)
-     - 0 (r19)
-     - 0 (r20)
-     - 0 (r23)
+     - 1.0 to 1.2, ``velvetleaf_ime``
+     - 1.3, ``velvetleaf_ime_eco1``
+     - 1.4 and 1.5, ``velvetleaf_ime_eco2``
    * - setup at SS, ``func``
-     - +125.2 ps (r12)
-     - +125.2 ps (r14)
-     - +125.2 ps (r19)
+     - +125.2 ps (r12, r19)
      - +125.2 ps (r20)
-     - +125.1 ps (r23)
+     - +125.1 ps (r23, r26)
    * - hold of ``scan_en`` in shift, FF
      - +78.0 ps (r10)
-     - +78.0 ps (r10)
-     - +78.0 ps (r10)
      - not read apart, at least +10.9 ps (r20)
-     - not read apart, at least +10.9 ps (r23)
-   * - clock skew, SS / TT / FF
-     - 77.0 / 62.1 / 54.3 ps (r12)
-     - 77.0 / 62.1 / 54.3 ps (r14)
-     - 77.0 / 62.1 / 54.3 ps (r19)
+     - not read apart, at least +10.9 ps (r23, r26)
+   * - clock skew, clock script, SS / TT / FF
+     - 77.0 / 62.1 / 54.3 ps (r12, r19)
      - 77.0 / 62.1 / 54.3 ps (r20)
-     - 76.8 / 62.0 / 54.2 ps (r23)
-   * - port registers, sign-off, SS
-     - 43.3 ps, sign-off's worst (r12)
-     - 43.3 ps, sign-off's worst (r14)
-     - ``func`` 32.7 ps, ``shift`` 43.3 ps (r19)
-     - ``func`` 32.7 ps, ``shift`` 43.3 ps (r20)
-     - ``func`` 32.5 ps, ``shift`` 43.2 ps (r23)
-   * - port registers, clock script, ``func``, SS
-     - 33.2 ps (r12)
-     - 33.2 ps (r14)
-     - 33.2 ps (r19)
+     - 76.8 / 62.0 / 54.2 ps (r23, r26)
+   * - port registers, sign-off, SS, ``func`` / ``shift``
+     - 32.7 / 43.3 ps (r19)
+     - 32.7 / 43.3 ps (r20)
+     - 32.5 / 43.2 ps (r23, r26)
+   * - port registers, clock script, SS
      - 33.2 ps (r20)
-     - 33.0 ps (r23)
+     - 33.2 ps (r20)
+     - 33.0 ps (r23, r26)
    * - SLVT share
-     - 1.15% (r12)
-     - 1.15% (r14)
-     - 1.15% (r19)
+     - 1.15% (r12, r19)
      - 1.15% (r20)
-     - 1.12% (r23)
+     - 1.12% (r23, r26)
    * - placed cells
-     - 54,108 (r12)
-     - 54,108 (r14)
-     - 54,108 (r19)
+     - 54,108 (r12, r19)
      - 54,126 (r20)
-     - 55,521 with 1,395 spares (r23)
+     - 55,521 with 1,395 spares (r23, r26)
 
 .. list-table:: ``velvetleaf_ime_1200``, 0.833 ns
    :header-rows: 1
    :widths: 28 24 24 24
 
    * - figure
-     - 1.2
-     - 1.3
-     - 1.4
-   * - setup at SS, ``func``
-     - +77.9 ps (r19)
-     - +77.1 ps (r20)
-     - +77.1 ps (r23)
-   * - setup of ``scan_en`` in shift, SS
-     - +3,445 ps, the worst shift path (r19)
-     - at least +3,443 ps, the worst shift path of any start (r20)
-     - at least +3,442 ps, the worst shift path of any start (r23)
+     - 1.2, ``velvetleaf_ime_1200``
+     - 1.3, ``velvetleaf_ime_1200_eco1``
+     - 1.4 and 1.5, ``velvetleaf_ime_1200_eco2``
+   * - setup at SS, ``func`` / ``shift``
+     - +77.9 ps / +3.445 ns (r20)
+     - +77.1 ps / +3.443 ns (r20)
+     - +77.1 ps / +3.442 ns (r23, r26)
    * - SLVT share
-     - 6.19% (r19)
+     - 6.19% (r19, r20)
      - 6.19% (r20)
-     - 6.05% (r23)
+     - 6.05% (r23, r26)
    * - longest scan chain
-     - 366 flops, the chains of ``velvetleaf_ime`` (r19)
+     - 366 flops (r20)
      - 367 flops, chain 13 with the lock flop (r20)
-     - 367 flops, chain 13 with the lock flop (r23)
+     - 367 flops (r23, r26)
    * - placed cells
-     - 54,684 (r19)
+     - 54,684 (r19, r20)
      - 54,702 (r20)
-     - 55,932 with 1,230 spares (r23)
+     - 55,932 with 1,230 spares (r23, r26)
 
 The setup of ``velvetleaf_ime_1200`` at 1.3 fell by 0.8 ps on the same worst path, because the
 lock flop moved the mean clock arrival enough to change the port budget's reference register
-(r20). The port-register figure of ``velvetleaf_ime`` at 1.0 and 1.1 is sign-off's worst of
-both modes, which r19 splits by mode against each mode's bar.
+(r20). The README of releases 1.0 and 1.1 gave the port registers' figure as 43.3 ps,
+sign-off's worst of both modes against 5% of the period. Run r19 split it by mode, each against
+its own bar.

@@ -169,8 +169,8 @@ The shipped parts in detail
 ---------------------------
 
 The figures of the three shipped parts below come from the own checks in the stream logs of
-this build (``build/signoff_logs/``) and from the items of each sign-off report. Every figure of
-the two released parts equals the one that r23 recorded for the same DEF.
+this build (``build/signoff_logs/``) and from the items of each sign-off report. Each figure of
+the two released parts that r23 also recorded equals r23's.
 
 .. list-table::
    :header-rows: 1
@@ -196,10 +196,10 @@ the two released parts equals the one that r23 recorded for the same DEF.
      - 76.8 / 62.0 / 54.2 ps
      - 73.6 / 51.1 / 40.8 ps
      - 55.0 / 42.4 / 37.2 ps
-   * - clock script, port registers from the mean at SS / TT / FF
-     - 33.0 / 24.0 / 19.3 ps
-     - 17.6 / 13.6 / 13.0 ps
-     - 32.0 / 25.5 / 21.6 ps
+   * - clock script, port registers' offset from the mean arrival at SS / TT / FF
+     - -33.0 / -24.0 / -19.3 ps
+     - +17.6 / -13.6 / -13.0 ps
+     - +32.0 / +25.5 / +21.6 ps
    * - sign-off port skew of ``clk`` at SS, ``func`` / ``shift``
      - 32.5 of 47.0 / 43.2 of 500 ps
      - 23.8 of 41.6 / 44.9 of 500 ps
@@ -217,9 +217,10 @@ the two released parts equals the one that r23 recorded for the same DEF.
      - 20 chains, 87 and 365 to 367 flops, all pass
      - 20 chains, 87 and 284 or 285 flops, all pass
    * - spare cells
-     - 93 clusters, 1,395 cells, farthest 19.57 um in the waived channel, 9 used
-     - 82 clusters, 1,230 cells, farthest 18.71 um in the waived channel, 63 cells up to
-       16.74 um on the SRAM's pin edge, 9 used
+     - 93 clusters, 1,395 cells; 125 cells beyond 15 um, all in the waived channel, up to
+       19.57 um; 9 used
+     - 82 clusters, 1,230 cells; 124 cells beyond 15 um, 61 in the waived channel up to
+       18.71 um and 63 on the SRAM's pin edge up to 16.74 um; 9 used
      - 54 clusters, 810 cells, farthest 14.47 um, no waiver, none used
    * - routing trial of four instances
      - pitch 199.920 um, 124 of 489 tracks between instances, 0 markers
@@ -229,6 +230,15 @@ the two released parts equals the one that r23 recorded for the same DEF.
      - 775 pins, 811 shapes, 0 failed
      - the same
      - (not a drop-in part)
+   * - DRC: windows checked, markers of the 12 rules that stock blocks break too (not
+       judged), markers judged
+     - 40 of 200, 19,196, 0
+     - 40 of 200, 19,656, 0
+     - 36 of 162, 18,792, 0
+   * - worst setup in ``shift`` at SS, its start; worst hold in ``shift`` at FF
+     - +3.258 ns from ``scan_en``; +10.9 ps
+     - +3.442 ns from ``scan_en``; +11.1 ps
+     - +3.639 ns from ``scan_en``; +10.0 ps
    * - IR drop VDD / VSS
      - 1.57 / 1.49%
      - 1.77 / 1.68%
