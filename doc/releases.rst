@@ -142,6 +142,8 @@ What stays weak or open in the derivative, though no target misses:
   four-lane parts' surviving control mutant is the same fault. It had been argued equivalent
   (Release 1.2), but it changes the read enables, which no port shows (specification,
   section Derivative velvetleaf_ime_lanes2, Sources and testbench),
+- the specification had said that both tag-state banks are read at each beat, where the RTL
+  of every part reads only the tag's bank. The text now follows the RTL,
 - the derivative's views read its hold arcs up to 2.1 ps early, so a top that times hold from
   them should keep 3 ps of margin at its inputs (Velvetleaf-IME hand-off views and their
   checks, section Results),
