@@ -230,8 +230,8 @@ controller at edge n + 2. While ``mc_req_ready`` is low, requests wait inside
 the block and ``fab_req_ready`` falls in time to lose none.
 
 ``fab_req_ready`` is low in a core reset, for one cycle for each commit or
-invalidate, and while the block holds as many requests as it can take. It is
-high otherwise.
+invalidate, and while the block holds three requests that the controller has
+not yet taken. It is high otherwise.
 
 Returns and plaintext
 ~~~~~~~~~~~~~~~~~~~~~
@@ -365,13 +365,15 @@ setup phase of one cycle (``apb_psel`` = 1, ``apb_penable`` = 0) and then an
 access phase (``apb_penable`` = 1) that lasts until ``apb_pready`` is high.
 The master holds ``apb_paddr``, ``apb_pwrite`` and ``apb_pwdata`` stable
 through both phases. ``apb_pready`` is low except in the cycle in which an
-access completes. ``apb_pslverr``, and ``apb_prdata`` of a read, are
+access completes, and at the two edges after ``apb_rst_n`` falls (section
+Resets, APB reset alone). ``apb_pslverr``, and ``apb_prdata`` of a read, are
 meaningful only in that cycle. A failed read returns zero.
 
 All registers are in the core domain. Each access crosses by a four-phase
 request and acknowledge handshake, and ``apb_pready`` stays
-low until it completes. With the core out of reset, each access completes
-within 12 ``apb_clk`` cycles after its setup phase. Each access has taken
+low until it completes. Each access completes within 12 ``apb_clk`` cycles
+after its setup phase, also when a core reset meets it. An APB reset abandons
+it instead (section Resets, APB reset alone). Each access has taken
 effect when it completes without an error, and a later access sees its result.
 An access that fails has no lasting effect.
 
@@ -681,7 +683,9 @@ ends at least 4 ``apb_clk`` cycles after ``rst_n`` falls, and before
 ``apb_clk`` cycles after ``rst_n`` rises is served through the crossing. An
 access in flight when ``rst_n`` falls, or whose setup phase ends inside either
 window, either completes normally or fails. Either way it completes, and any
-effect that it had before the reset is cleared by the reset.
+effect that it had before the reset is cleared by the reset. A read in flight
+when ``rst_n`` falls that completes without an error returns the value from
+before the reset.
 
 In release 1.4 a write to STATUS, VALID_LO or VALID_HI fails in every one of
 these cases. As the first access after a core reset it completes with an
@@ -693,9 +697,12 @@ APB reset alone
 ~~~~~~~~~~~~~~~
 
 ``apb_rst_n`` is the reset of the APB bus, so the master abandons its access
-together with the block. An access in flight is not completed, and its effect
-on the core may or may not take place. The core side of the crossing returns
-to idle once it sees the request fall. Core traffic, the registers (LOCK
+together with the block. An access that the master still holds at edge e + 1
+or e + 2 after ``apb_rst_n`` falls can complete there, and ``apb_pready`` can
+be high at those edges for an access that the master has dropped. From the
+first edge in reset no access completes, and the effect on the core of one
+that did not complete may or may not take place. The core side of the crossing
+returns to idle once it sees the request fall. Core traffic, the registers (LOCK
 among them) and the keys are not affected. ``apb_pready`` is low at every
 edge in reset.
 
